@@ -4,8 +4,8 @@ Manitou-PMON arithmetic
 Every result of the block is defined here on integers, step by step, so that
 the reference model and the RTL agree bit for bit. Shifts written ``>>>``
 are arithmetic (floor), ``>>`` are on unsigned values, and no step rounds
-unless it says so. Widths are the smallest that hold every reachable value;
-the RTL may carry more bits where the value is the same.
+unless it says so. Widths are the smallest that hold every reachable value.
+The RTL may carry more bits where the value is the same.
 
 Component order
 ---------------
@@ -150,12 +150,18 @@ and remainder ``g = f & 1023``::
 Weight
 ------
 
-Pair k gets the weight::
+Pair k gets a weight from the power of bin k relative to a full-scale bin
+of the window being solved. A full-scale beat sums to about 2^(11 + W) over
+a window of 2^W frames (W = ``WINDOW_LOG2``), which gives a shift of about
+12 - W::
 
-    trace = (p + q) >> 18                          16 bits, of bin k
-    w     = trace >> min(16, shift_A + shift_B)    0 where the sum is 16 or more
+    trace = (p + q) >> 18                               16 bits, of bin k
+    ref   = 2 x max(0, 12 - W)
+    w     = trace >> min(16, max(0, shift_A + shift_B - ref))
 
-so a bin with no power (shift 24) gives weight 0 to both pairs it belongs to.
+so every 6 dB of amplitude that a pair lies below full scale divides its
+weight by four, and a bin with no power (shift 24) gives weight 0 to both
+pairs it belongs to.
 
 Fit and record
 --------------

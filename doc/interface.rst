@@ -3,8 +3,7 @@ Manitou-PMON interface
 
 This document gives everything that can be seen at the ports and registers of
 ``pmon``. You can verify the block from it alone. The arithmetic behind the
-results is in the specification's section on arithmetic (*Manitou-PMON
-arithmetic*).
+results is given in *Manitou-PMON arithmetic*.
 
 Ports
 -----
@@ -146,7 +145,7 @@ Ports
      - scan chain outputs
 
 ``scan_en`` must be low in functional operation. In the RTL ``scan_out`` is
-tied low and ``scan_in`` is unread; the chains are stitched in the layout,
+tied low and ``scan_in`` is unread. The chains are stitched in the layout,
 chains 0 to 14 on ``clk_core`` and chain 15 on ``pclk``.
 
 Training input
@@ -194,8 +193,12 @@ happen after its first beat:
 
 A first beat with ``train_bin`` other than 0 or with ``train_eof`` high is
 malformed at once. Beats with ``train_valid`` high outside a frame are
-ignored. The beats of a malformed frame that came before the fault stay in
-the sums, the frame still counts as one frame of its window, the
+ignored. The beat that shows the fault is not taken into the sums. The beats
+of a malformed frame that came before the fault stay in the sums, except
+that a frame cut off by a new ``train_sof`` also loses the beat in the cycle
+just before that ``train_sof``, because the ingress may hold it for one cycle
+to align the next frame. The frame still counts as one frame of its window,
+the
 ``FRAME_ERROR`` interrupt is raised and the window's record carries the
 frame-error flag.
 
@@ -211,9 +214,10 @@ aborted first frame never mixes in old sums.
 Frames are taken only while ``CTRL.ENABLE`` is set. Setting ``ENABLE``
 makes the next first beat start frame 0 of a new window. ``WINDOW_LOG2`` is
 sampled at the first beat of each window. Clearing ``ENABLE`` discards the
-window in progress at once, with no record and no error; a frame in progress
-is cut off without error, and a sweep already running finishes and issues
-its record.
+window in progress at once, with no record and no error. A frame in progress
+is cut off without error. A window that was already complete, whether it is
+waiting for the solver or being solved, is still solved and issues its
+record.
 
 The accumulator and the solver each own one of two bank sets. When a window
 is complete and its last writes have drained, its set is handed to the
@@ -226,9 +230,11 @@ Summary record
 --------------
 
 ``sum_valid`` is high for one cycle with the record on ``sum_data``.
-``sum_data`` holds its value until the next record. From the last beat of a
-window to ``sum_valid`` the block takes at least 512 x ``SLOT_CYCLES`` and at
-most 512 x ``SLOT_CYCLES`` + 200 cycles of ``clk_core``.
+``sum_data`` holds its value until the next record. When the solver is free
+at the end of a window, the block takes at least 512 x ``SLOT_CYCLES`` and at
+most 512 x ``SLOT_CYCLES`` + 200 cycles of ``clk_core`` from the last beat of
+the window to ``sum_valid``. A window that waits for the solver adds the
+wait.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +270,9 @@ most 512 x ``SLOT_CYCLES`` + 200 cycles of ``clk_core``.
      - sequence
      - records issued since core reset, modulo 16, starting at 0
 
-With the no-result flag set, mean DGD and slope are zero and mean no data. The mean and peak PDL are taken over the bins with
-nonzero power only, and are zero when there are none. The centred index of
+With the no-result flag set, mean DGD and slope are zero and mean no data.
+The mean and peak PDL are taken over the bins with nonzero power only, and
+are zero when there are none. The centred index of
 bin pair k is 2k - 511.
 
 Per-bin results
@@ -369,9 +376,9 @@ Reserved bits read as zero.
      - RO
      - word k (address 0x800 + 4k) is bin k of the buffer shown
 
-The counters behind the snapshot start at zero at core reset and count for
-as long as the block runs. The record captured is the last one issued, or
-zero before the first.
+The counters behind the snapshot start at zero at core reset. The frame and
+record counters wrap at 2^32, and the two error counters saturate. The
+record captured is the last one issued, or zero before the first.
 
 ``irq`` is high while either of these holds:
 
@@ -395,8 +402,10 @@ the results buffers keep their contents but are undefined to read. The core
 side raises a reset flag that stays set until the APB side has acknowledged
 it, so even a reset too short for ``pclk`` to sample sets
 ``CORE_RESET.SEEN``. While the flag is set (``CORE_RESET.IN_RESET`` reads
-1), every access to a core register completes at once with ``pslverr`` high
-and no effect, and the core's share of ``irq`` is held low. ``CORE_RESET``
+1), every access to an address other than ``CORE_RESET`` completes at once
+with ``pslverr`` high and no effect, reads returning zero, and the core's
+share of ``irq`` is held low. An access already waiting on the handshake
+when the flag rises completes in the same way. ``CORE_RESET``
 itself stays usable. The training input accepts no beat while the core is in
 reset, and the first beat after the reset is judged like any other: a first
 beat with ``train_sof`` starts a frame (which is ignored until ``ENABLE`` is
@@ -435,8 +444,9 @@ Where requests meet
    * - ``CTRL`` write, and a frame's first beat
      - the first beat sees the old value
    * - a window's last frame ends, and the next frame starts on the next
-     cycle
+       cycle
      - the next frame goes into the other set if it is free, else it is
        discarded as an overrun
    * - ``CTRL.ENABLE`` cleared while a window is open
-     - the window is discarded, no record; a sweep in progress completes
+     - the window is discarded without a record, and a sweep in progress
+       completes

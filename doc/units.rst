@@ -5,7 +5,7 @@ This document gives the ports between the units of ``pmon``, so that each
 unit can be built and tested on its own. All units below the top run on
 ``clk_core`` (or a gated copy of it) and take ``rst``, the synchronized core
 reset, active high and synchronous. Every register is reset synchronously or
-not at all; no unit uses an asynchronous reset.
+not at all, and no unit uses an asynchronous reset.
 
 Hierarchy
 ---------
@@ -183,7 +183,9 @@ buffer being written. ``pmon_fit`` takes the same stream and, a fixed time
 after ``bin_last``, pulses ``fit_done`` with ``mean_dgd`` (16),
 ``dgd_slope`` (16), ``mean_pdl`` (12), ``peak_pdl`` (12) and ``no_result``
 (1), held until the next ``fit_done``. The weight is formed inside
-``pmon_fit`` from ``bin_trace`` and the two shifts.
+``pmon_fit`` from ``bin_trace``, the two shifts and ``window_log2`` (4), the
+window length of the set being solved, which the top holds stable from
+``sweep_start`` to ``fit_done``.
 
 Clock gates
 -----------

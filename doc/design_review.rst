@@ -1,0 +1,176 @@
+Manitou-PMON design review
+==========================
+
+The plan was reviewed before any design work against the customer's
+requirements alone. Concrete cases were worked through it step by step, and
+only faults with a failing case were kept. These are the DR findings. A
+second review checked the revised plan against the requirements by reading
+alone, and its findings are SR-1 to SR-6.
+
+The fixes below are in *Manitou-PMON specification* or in the interface,
+arithmetic and units documents. The last column names the test or run
+written for each finding. Whether it passes is stated in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - With H(k) = A·I and H(k+1) = A·diag(e^{+0.005i}, e^{-0.005i}) the
+       phase difference is 0.01 rad. T/2 rounds to 32767/32768 in 16 bits,
+       so T²/4 - det M gives -6.1e-5 instead of -2.5e-5, and the pair reads
+       0.0156 rad (56% high).
+     - serious
+     - s² is formed from the renormalized M as ((M11 - M22)/2)² + M12·M21,
+       and DGD comes from one vectoring of l1·conj(l2). A slot now needs 56
+       products.
+     - case ``dgd_small`` in run ``cases``, and the model's small-DGD test
+   * - DR-2
+     - With one accumulator per multiplier and each sum of four kept in one
+       multiplier, 12 multipliers in a 6-cycle slot finish only 12 of the 14
+       sums, and 6 multipliers in 11 cycles also only 12. The testbench took
+       the slot length from ``PARAM`` and could not see it.
+     - serious
+     - Partial sums may sit in different multipliers and a combining adder
+       joins them. The slot table is generated and checked for every count,
+       and the bench bounds the latency by the measured slot length.
+     - the slot-table generator's check of every count from 6 to 12, and
+       the latency bound in run ``workload``
+   * - DR-3
+     - At power-up the synchronized reset clears a gate's enable register
+       and the ICG closes, so the register file keeps its power-up values
+       (window length, interrupt enable, status) through reset, and ``irq``
+       can rise as soon as the APB side is released.
+     - serious
+     - Each gate's enable comes from ungated registers and is ORed with the
+       synchronized reset of its domain.
+     - the four-state reset simulation (no control output unknown after
+       reset), and run ``idle_gates``
+   * - DR-4
+     - The discriminant of pair 0 used det H(511) from the previous sweep,
+       or zero after reset. The DGD of bin 0 and each record's mean and slope
+       were wrong.
+     - serious
+     - The discriminant of DR-1 needs no determinant, so nothing is carried
+       from one slot to the next.
+     - case ``bins01`` in run ``cases``, and the model's pair-0 test
+   * - DR-5
+     - The band between the macro rows (about 52 x 167 um, 23% of the core)
+       held 33,000 of 46,500 cells, 61% at the start and 66% to 76% after
+       scan, repair and the tree, while the two ends held 14%.
+     - serious
+     - The back end and fit move to the east end, leaving about 25,000
+       cells in the band (near 47%), and the band must stay under 55% at
+       placement.
+     - the floorplan check of band density at placement in CI
+   * - DR-6
+     - With a 16-bit weight, S0·S2 is 68 bits and S0·Sxy 75 bits. For unit
+       weights and y = 1000 + 0.02x, rounding each product to 2^-15 gives a
+       slope error of 3.6%, and 14% at a slope of 0.005.
+     - moderate
+     - The bin index is centred (2k - 511), the sums stay at full width, and
+       the fit's multiplier forms the closing products in several passes.
+     - full-width fit sums, and the model's slope tests
+   * - DR-7
+     - A record every 16,384 cycles can land between the two reads of a
+       64-bit record, at least 40 ns apart, mixing two records about once
+       in 370 reads.
+     - moderate
+     - A write to ``SNAPSHOT`` captures the record and counters in one
+       cycle, and reads return the captured copy.
+     - run ``snapshot``
+   * - DR-8
+     - Firmware sets a long window and the record interrupt, then the core
+       alone is reset. Records then arrive every frame with the interrupt
+       off, and nothing on the APB side shows why.
+     - moderate
+     - The configuration resets to zero, and a sticky core-reset status
+       bit with its own interrupt enable lives in the ``pclk`` domain.
+     - run ``reset_core``
+   * - DR-9
+     - Twelve-bit beats over at most 2^12 frames stay within 24 bits, and
+       the register file's gate was closed when the accumulator saturated,
+       so saturation and ECO 2's flag could never be seen.
+     - moderate
+     - ``WINDOW_LOG2`` runs to 15, frames in a window may come back to back,
+       and the saturation event opens the register file's gate.
+     - run ``saturation``
+   * - DR-10
+     - With the accumulator at the west end, the read-add-write loop of the
+       third bank pair crossed about 350 um of wire in one cycle, 760 to
+       820 ps of the 909 ps.
+     - moderate
+     - The loop sits beside the bank slices, fed by registers from the
+       ingress, and the write may follow the read by 5 cycles (still odd).
+     - the placed timing of the loop, in the runs table
+   * - DR-11
+     - At 2,750 cells per multiplier, 9 multipliers give 49,250 cells, nearer
+       48,000 than 8, with no shorter slot. That adds logic only to reach a
+       size.
+     - moderate
+     - Only counts that shorten the slot (6, 7, 8, 10 and 12) are
+       candidates.
+     - the sizing record in the runs
+   * - DR-12
+     - The outline was sized from the netlist before the scan swap. SDFHx1
+       is 0.0729 um² larger than DFFHQNx1, which is 656 um² at 9,000 flops,
+       so placement would start at 47.8%.
+     - moderate
+     - The outline counts each flop at its scan flop's area.
+     - the outline computed by the floorplan script
+   * - DR-13
+     - With MY and R0 in both rows, set B's read-data pins sat 25 to 43 um
+       from the band against set A's 1 to 19 um, and the two rows' SRAM
+       clock branches differed by about one buffer (36 ps at SS).
+     - moderate
+     - The south row is placed R180 and MX, the north row's mirror image.
+       Only R90 and R270 are excluded.
+     - the floorplan check of macro orientation
+   * - SR-1
+     - The sign of each pair's DGD depends on the common phase of its two
+       bins, which decides which eigenvalue is l1. A constant DGD can
+       therefore average near zero.
+     - serious
+     - DGD is the absolute value of the angle of l1·conj(l2).
+     - case ``common_phase`` in run ``cases``, and the model's test
+   * - SR-2
+     - A first frame aborted part-way leaves the bins behind the fault
+       holding the sums of an older window, which the solver then reads.
+     - moderate
+     - Each set keeps a fill count. Bins at or above it are written without
+       adding and read as zero in the solver.
+     - case ``abort_first`` after another window
+   * - SR-3
+     - A core reset shorter than a ``pclk`` period clears the configuration
+       without setting the core-reset status.
+     - moderate
+     - The core holds a reset flag until the ``pclk`` side acknowledges it.
+     - run ``reset_core`` with a 5 ns reset
+   * - SR-4
+     - An odd gap between frames (1 cycle, or 3 with a 5-cycle write) makes
+       a bank read and write in the same cycle.
+     - serious
+     - The ingress aligns bin 0 of each frame to a free-running toggle,
+       delaying the frame by zero or one cycle.
+     - run ``malformed`` with gaps of 1 to 3 cycles
+   * - SR-5
+     - While the core is in reset, the core-reset interrupt can be neither
+       identified nor cleared, because all core registers answer with an
+       error.
+     - moderate
+     - ``CORE_RESET`` at 0x040 lives on ``pclk`` and is served during core
+       reset.
+     - run ``reset_core``
+   * - SR-6
+     - A carrier without signal gives undefined results (zero denominators,
+       logarithm of zero) with no flag in the record.
+     - moderate
+     - Bins without power are left out of the mean and peak PDL, each
+       output is defined for zero denominators and a zero smaller
+       eigenvalue, and the record carries a no-result flag.
+     - cases ``dark`` and ``zero_bin``

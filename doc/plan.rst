@@ -1,0 +1,712 @@
+Manitou-PMON specification
+==========================
+
+Manitou-PMON is the polarization monitor of a coherent DSP. The chip places
+one instance per optical carrier. The block takes the equalizer's per-bin
+Jones estimates from its training stage, sums them over a window of frames,
+and solves each pair of adjacent bins for the differential group delay (DGD)
+and each bin for the polarization-dependent loss (PDL). It then fits the DGD
+across frequency and sends one 64-bit summary record per window. Firmware
+reads the per-bin results and the counters over APB3.
+
+The block is ``pmon``, implemented flat in ASAP7 at 1.1 GHz with 16 SRAM
+macros and about 48,000 standard cells. What you see at the ports and
+registers is specified in *Manitou-PMON interface*. The results are defined on
+integers in *Manitou-PMON arithmetic*, and the ports between units are given
+in *Manitou-PMON units*. Where this document differs from those three, they
+take precedence.
+
+Data flow
+---------
+
+A frame is 512 bins on consecutive cycles, one bin per cycle, and in the
+system a new frame starts every 16,384 cycles. A window is
+2^``WINDOW_LOG2`` frames. The units below handle a window in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Job
+   * - ``u_ingress``
+     - registers each beat at the west edge, checks the frame, aligns it to
+       the bank parity and counts frames and windows
+   * - ``u_banks``
+     - holds the two bank sets, runs the read-add-write loops beside the bank
+       slices and sequences the sweep
+   * - ``u_norm_a``, ``u_norm_b``
+     - give each bin a block exponent (its shift) and 16-bit mantissas
+   * - ``u_solver``
+     - forms the 56 products of each slot on ``MULTIPLIER_COUNT`` shared
+       multipliers
+   * - ``u_backend``
+     - turns the products into DGD and PDL with the CORDIC, square root and
+       logarithm
+   * - ``u_fit``
+     - forms the weights, the least-squares sums, the mean and slope of the
+       DGD and the mean and peak PDL
+   * - ``u_results``
+     - double-buffers the per-bin results for APB
+   * - ``u_summary``
+     - registers the record at the east edge
+   * - ``u_regs``, ``u_apb``
+     - hold the configuration, status, counters and snapshot, and serve APB
+       on ``pclk``
+
+Accumulation
+------------
+
+Each bin holds eight 24-bit sums (192 bits). Bin k lives at address k/2 of
+the even bank or (k-1)/2 of the odd bank. A bin pair can then be read in one
+cycle during the sweep. While a frame arrives, each bank sees a bin every
+second cycle. It reads on one parity of the cycle and writes on the other.
+The write follows its read by an odd number of cycles (3, or 5 where a
+register is needed each way), which keeps the parity. The read-add-write
+loops sit beside the bank slices, and the beat reaches them from the ingress
+through feed-forward registers.
+
+The ingress aligns bin 0 of each frame to a free-running toggle, delaying
+the frame by zero or one cycle. Because a frame has an even number of bins,
+all bins then reach their banks on the same parity for any gap between
+frames. Without it, a gap of one cycle, or of three with a 5-cycle write,
+would make a bank read and write in the same cycle.
+
+One case escapes the alignment. When ``train_sof`` aborts a frame that is
+being delayed, and the new first beat arrives on the aligned parity, the
+held last beat of the aborted frame and the new bin 0 need the same cycle.
+The ingress drops the held beat in that case. Delaying the new frame by two
+cycles instead would let the delay grow without bound under repeated aborts.
+
+Each set keeps a fill count, one more than the highest bin written in the
+current window. A beat for a bin at or above the fill count is written
+without adding, and a bin at or above it reads as zero in the solver. No
+clear pass is needed, and an aborted first frame never mixes with sums that
+an older window left in the bank. The count is reset when the set is handed
+back to the accumulator.
+
+A 24-bit sum of 12-bit beats stays in range for up to 4,096 frames, so
+saturation can occur only in windows of 8,192 frames or more. A saturating
+add raises the window's saturation flag.
+
+Ping-pong and overrun
+---------------------
+
+Sets A and B each hold 512 bins in six 256x64 macros: three for the even
+bank and three for the odd bank, macro j holding bits 64j+63 to 64j of the
+bin. At the end of a window, once the write pipeline has drained, the set
+that was accumulating is handed to the solver and the accumulator takes the
+other set. If the solver still holds that set, the accumulator has none
+free. Frames that start before one is free are discarded whole and
+counted, and the next record carries the overrun flag.
+
+At the system frame period a sweep always ends before the next window, since
+even the longest sweep (5,120 cycles at 6 multipliers) is shorter than
+16,384 cycles. Overruns occur only with back-to-back frames.
+
+Solver
+------
+
+The solver visits 512 slots per sweep. Slot k reads bin k from one bank and
+bin k+1 from the other in the same cycle. Slot 511 has no pair and yields
+PDL only. For each slot it forms M = H(k+1)·adj H(k) and Hᴴ·H of bin k. The
+eigenvalues of M are t ± s, with t half its trace. s² is formed from the
+renormalized M as ((M11 - M22)/2)² + M12·M21 rather than as t² - det M,
+because those two terms nearly cancel when the phase difference is small.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Real products
+   * - M, 8 sums of four
+     - 32
+   * - Hᴴ·H of bin k (p, q and complex r), 4 sums of four
+     - 16
+   * - s² from the renormalized M, 2 sums of four
+     - 8
+   * - Total
+     - 56
+
+Each multiplier has a registered operand select over about twelve 16-bit
+sources, a pipelined 16x16 product and an accumulator that loads, adds or
+subtracts in one cycle. The partial sums of one term may sit in different
+multipliers, and a combining adder after the accumulators joins them.
+This lets any count close. The s² products of a slot are formed one or two
+slots later, once M has been renormalized. A slot therefore takes
+ceil(56 / ``MULTIPLIER_COUNT``) cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MULTIPLIER_COUNT``
+     - Cycles per slot
+     - Sweep (cycles)
+   * - 6
+     - 10
+     - 5,120
+   * - 7
+     - 8
+     - 4,096
+   * - 8
+     - 7
+     - 3,584
+   * - 10
+     - 6
+     - 3,072
+   * - 12
+     - 5
+     - 2,560
+
+Counts of 9 and 11 shorten no slot and are not used. The slot table is
+generated by a script into ``pmon_slot_pkg``. The script checks each count
+from 6 to 12: each of the 14 sums gets its four products once, no
+multiplier takes two products in one cycle, and no s² product is issued
+before its renormalized operands exist. The sweep sequencer, the solver and
+the ``PARAM`` register take the slot length from the package.
+
+Back end
+--------
+
+Each slot needs five CORDIC operations, one square root and two logarithms.
+The CORDIC is a single pipelined lane that accepts one operation per cycle,
+so it keeps pace with the shortest slot of 5 cycles. It runs two iterations
+per stage, plus one stage for the pre-rotation, which gives 10 cycles per
+operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - Result
+   * - 1
+     - vectoring of s²
+     - magnitude R1 and angle phi
+   * - 2
+     - square root of R1 with the gain correction
+     - magnitude of s
+   * - 3
+     - rotation by phi/2
+     - s
+   * - 4
+     - complex product l1·conj(l2), with l1,2 = t ± s
+     - P
+   * - 5
+     - vectoring of P
+     - DGD as the absolute value of its angle
+   * - 6
+     - vectoring of r
+     - magnitude of r
+   * - 7
+     - vectoring of ((p - q)/2, \|r\|)
+     - half the eigenvalue spread of Hᴴ·H
+   * - 8
+     - two base-2 logarithms and their difference
+     - PDL in 1/256 dB
+
+The DGD is taken from one vectoring of l1·conj(l2), so a small phase
+difference is never formed as the difference of two large angles. Its
+absolute value is used because the sign flips with the common phase of the
+two bins, which would let a constant DGD average near zero.
+
+A bin without power (zero sums) gives PDL 0 and is left out of the mean and
+peak PDL. Where the smaller eigenvalue is zero, PDL is 65535. Each step has
+a defined output for a zero input. A dark carrier therefore gives a record
+with the no-result flag and no undefined field.
+
+Fit
+---
+
+The fit takes the back end's stream in bin order. Each pair gets a weight
+from the Hᴴ·H trace of bin k and the shifts of both bins, taken relative to
+the shift of a full-scale bin at the window's length, so that weights keep
+their resolution from one frame to 2^15 frames. The shifts travel
+with the pair to the weight logic, where ECO 1 will act. The fit keeps
+S0, S1, S2, Sy and Sxy over the centred index x = 2k - 511 at full width,
+with its own multiplier (26 by 17 bits) forming four products per slot. It
+also counts the bins with power and sums and tracks the maximum of their
+PDL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Width (bits)
+   * - S0 = sum w
+     - 24, unsigned
+   * - S1 = sum w·x
+     - 33, signed
+   * - S2 = sum w·x²
+     - 41, unsigned
+   * - Sy = sum w·y
+     - 39, unsigned
+   * - Sxy = sum w·x·y
+     - 48, signed
+
+After the last pair the same multiplier forms the closing products S0·S2,
+S1², S0·Sxy and S1·Sy in 16 passes, which give the slope's denominator
+(up to 65 bits) and numerator (up to 72 bits). Rounding the sums before
+these products would lose the slope to cancellation. One radix-2 divider
+then gives the mean DGD, the slope (clamped to 16 bits) and the mean PDL,
+at one quotient bit per cycle. When S0 is zero, the record carries the
+no-result flag with mean DGD and slope zero.
+
+Latency
+-------
+
+From the last beat of a window to ``sum_valid`` the block must take at most
+the sweep plus 200 cycles, provided the solver is free when the window ends.
+The budget below counts cycles of ``clk_core``, with L the cycles per slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - port register, alignment, feed-forward, last write and hand-over
+     - 11
+   * - slots 0 to 510 and the read of slot 511
+     - 511 L
+   * - read and normalize
+     - 6
+   * - solver pipeline, with the s² products two slots later
+     - 3 L + 6
+   * - CORDIC vectoring of s²
+     - 10
+   * - waits for a CORDIC issue cycle, three operations
+     - 4
+   * - square root and gain
+     - 8
+   * - rotation
+     - 10
+   * - complex product
+     - 3
+   * - vectoring of P and rounding
+     - 11
+   * - fit of the last pair
+     - 6
+   * - closing products
+     - 20
+   * - three divisions
+     - 54
+   * - record
+     - 3
+   * - Total
+     - 514 L + 152
+
+The total exceeds the sweep (512 L) by 2 L + 152 cycles: 162 at 12
+multipliers, 166 at 8 and 172 at 6. That leaves at least 28 cycles of
+margin. A further 20 cycles can be won if needed, because the mean DGD and
+mean PDL divisions can run while the closing products are formed. The PDL
+chain of the last bin (about 30 cycles) ends before the DGD chain.
+
+Registers
+---------
+
+The register map, its reset values and the outcome of colliding requests
+are in *Manitou-PMON interface*. ``pmon_apb`` on ``pclk`` passes each access
+to a core register to ``pmon_regs`` on ``clk_core`` over a four-phase
+request and acknowledge handshake. Address, write data and direction are
+held stable while the request is up, and read data is held stable while the
+acknowledge is up. Only the request and acknowledge pass synchronizers.
+``CORE_RESET`` lives on the APB side and answers at once.
+
+A write to ``SNAPSHOT`` copies the latest record and the counters into
+holding registers in one cycle. The snapshot reads then return one
+consistent set, even when a record arrives between them.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Kit macro
+     - Count
+     - Size (um)
+     - Wrapper
+   * - accumulator banks, sets A and B, even and odd
+     - ``fakeram_256x64``
+     - 12
+     - 16.72 x 42.0
+     - ``pmon_sram_256x64``
+   * - results, two buffers of bins 0 to 255 and 256 to 511
+     - ``fakeram7_256x32``
+     - 4
+     - 8.36 x 42.0
+     - ``pmon_sram_256x32``
+
+The macro area is 9,831 um². The macros' Liberty is a single typical view,
+so their timing carries a 10% derate each way. Figures that depend on it
+are estimates. Their pins are all on one vertical edge on M4, and their
+obstructions cover M1 to M4 only, so signal and power wires can cross them
+on M5 and above. Each input needs about 50 ps of hold at all corners.
+
+Clocks and resets
+-----------------
+
+``clk_core`` has one tree with an insertion delay of at most 350 ps at SS
+(300 ps planned) and a skew of at most 80 ps over all sinks, macro clock
+pins included. The root buffer sits at the south pin in the channel of the
+B1 pair and drives a trunk up the channel to the middle of the band, with
+branches along the band and up and down the macro pin channels. The trunk
+and branches route on M5 to M7 at double width and spacing. The SRAM clock
+pins hang on the register tree and are scheduled about 30 ps early, which
+helps hold at their inputs and setup on their reads within the 80 ps.
+``pclk`` has a small tree in the north-east.
+
+Four ``pmon_clock_gate`` instances gate the logic that is idle for most of a
+frame period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Opens for
+   * - accumulator loops
+     - a frame in progress and the drain after it
+   * - solver and back end
+     - a sweep and its pipeline
+   * - fit
+     - the back end's stream and the closing steps
+   * - register file
+     - an APB request, and any event that sets an interrupt, a counter or
+       the saturation flag
+
+Each gate's enable comes from a register on the ungated clock and is ORed
+with the synchronized reset of its domain. Without this the gate would close
+during reset and the registers behind it would keep their power-up values.
+``scan_en`` drives the test enables.
+
+Registers use a synchronous reset, because ASAP7's scan flops have no
+asynchronous reset. Each signal that enters a domain passes a two-stage
+``pmon_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+   * - ``rst_core_n``
+     - pin
+     - ``clk_core``
+   * - ``presetn``
+     - pin
+     - ``pclk``
+   * - handshake request
+     - ``pclk``
+     - ``clk_core``
+   * - handshake acknowledge
+     - ``clk_core``
+     - ``pclk``
+   * - core reset flag
+     - ``clk_core``
+     - ``pclk``
+   * - core reset acknowledge
+     - ``pclk``
+     - ``clk_core``
+   * - core interrupt
+     - ``clk_core``
+     - ``pclk``
+
+Each domain can be reset alone, with the outcome given in
+*Manitou-PMON interface*. A core reset leaves the APB side running, and an
+APB reset leaves the core running with its configuration. The core reset sets a flag in the ``clk_core``
+domain that stays set until the reset has ended and the ``pclk`` side has
+acknowledged it. A reset shorter than a ``pclk`` period therefore still sets
+``CORE_RESET.SEEN``, and core accesses are refused until the flag drops. The
+acknowledge must belong to the current reset. A stale acknowledge left from
+an earlier reset must not clear the flag, or a second short reset during the
+handshake would go unseen.
+
+Scan
+----
+
+All flops become mux-D scan flops (SDFH). The SDFH has only an inverted
+output, and a chain therefore inverts at some cells. There are 16 chains:
+chains 0 to 14 on ``clk_core``, balanced within one flop, and chain 15 on
+``pclk``. At the estimated 9,000 flops a ``clk_core`` chain is about 600
+flops long. The flops
+are swapped after the floorplan and stitched by location after global
+placement. ``scan_en`` gets a buffer tree of its own, and no chain ends on
+the first stage of a synchronizer. Shift runs at 100 MHz on both clocks.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle with its long edges north and south. Its area is
+the cell area of the synthesized netlist plus the macro area, over the
+starting utilization of 0.46. Each flop is counted at the area of its scan
+flop, because the swap comes after the floorplan (SDFHx1 is 0.0729 um²
+larger than DFFHQNx1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cell area, scan flops counted
+     - about 7,500 um²
+   * - macro area
+     - 9,831 um²
+   * - core area, (7,500 + 9,831) / 0.46
+     - 37,676 um²
+   * - 2:1 core
+     - about 276 x 138 um
+
+The cell area is set from the first synthesis and kept in the runs table,
+and the outline is fixed at RTL freeze.
+
+.. code-block:: text
+
+                                           north: pclk, APB, irq
+   +------------+-------------------------------------------+------------+
+   |            | A0e:A0o   A1e:A1o   A2e:A2o   R0l:R0h     |            |
+   |            +-------------------------------------------+            |
+   | train_ ->  |                                           |  -> sum_   |
+   | ingress,   |  normalizers, solver, read-add-write      | back end,  |
+   | accumulator|  loops beside the bank slices             | fit,       |
+   | control    |                                           | summary,   |
+   |            +-------------------------------------------+ registers, |
+   |            | B0e:B0o   B1e:B1o   B2e:B2o   R1l:R1h     | APB        |
+   +------------+-------------------------------------------+------------+
+     south: scan_      clk_core, rst_core_n (B1 channel)        scan_
+
+Set A and results buffer 0 form the north row, and set B and buffer 1 the
+south row. In the drawing A0e is the even bank of slice 0 of set A, R0l
+holds bins 0 to 255 of buffer 0, and a colon marks a pair's shared channel.
+The macros stand upright and flush with the core edge, in pairs whose pins
+face the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - channel, bank pair
+     - 10 um
+   * - channel, results pair
+     - 8 um
+   * - space between pairs
+     - 4 um
+   * - halo round each macro
+     - 1 um
+   * - row length, 3 x (16.72 + 10 + 16.72) + (8.36 + 8 + 8.36) + 3 x 4
+     - 167.04 um
+   * - west and east ends, (276 - 167) / 2
+     - about 55 um each
+   * - band between the rows, less halos
+     - about 52 x 167 um
+
+In the north row the left macro of a pair is placed MY and the right one R0.
+The south row is the mirror image of the north row about the x axis (left
+R180, right MX). In both rows the read-data pins then lie near the band and
+the clock pins at the outer edge. Macros are never placed at R90 or R270.
+
+The channel rows hold the interface registers and hold buffers, and the
+channel wires run on M3, M5 and M7 to the band. The band holds only the
+normalizers, the solver and the read-add-write loops, about 25,000 cells,
+which starts it near 47%. Its density must stay under 55% at placement.
+Even and odd macros of one slice sit side by side. Both bins of a pair thus
+arrive together at the normalizers, and both sets are equally far from the
+solver.
+
+Pins are placed by script from the data flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``train_``
+     - west, within the height of the band
+   * - ``sum_``
+     - east, within the height of the band
+   * - ``pclk``, ``presetn``, APB and ``irq``
+     - north, east of the macro row
+   * - ``clk_core``, ``rst_core_n``
+     - south, in the channel of the B1 pair
+   * - ``scan_en``, chains 0 to 7
+     - south, west end
+   * - chains 8 to 15
+     - south, east end
+
+Horizontal pins are on M4 and vertical pins on M5. There are 292 signal
+pins, of which 108 are on the west edge.
+
+Power grid
+----------
+
+Cell rails run on M1 and M2. Straps on M5 and M6 cover the core and the
+macros and join the macros' M4 supply stripes. The main grid is on M8
+(horizontal) and M9 (vertical) at a 27 um pitch, with the block's supply
+pins on M9. Signals route on M1 to M7. Static IR drop must stay within 3% of
+each rail at TT, with each SRAM counted at 1.2 mW (19.2 mW for the 16). The
+logic's power comes from the activity of the workload run, and the drop is
+set from the first layout and kept in the runs table.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - ``clk_core``
+     - 909 ps at SS, 0.63 V, 100 C, 5% OCV
+   * - hold
+     - at SS and FF
+   * - ``pclk`` and scan shift
+     - 10 ns, ``pclk`` asynchronous to ``clk_core``
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+   * - SLVT cells
+     - at most 32%
+
+Of the 909 ps, the setup uncertainty and 5% OCV leave about 830 ps, and a
+scan flop's clock-to-output and setup take about 100 ps of that. Each
+pipeline stage therefore has about 700 ps of logic and wire. Cells are
+mostly LVT, with SLVT on the critical paths and RVT where slack allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - ``train_`` port to its first register
+     - about 470 ps, register at the west edge
+   * - last register to a ``sum_`` port
+     - about 330 ps, register at the east edge
+   * - SRAM read to the channel register
+     - 240 ps clock to output (derated), then 50 um of wire
+   * - channel register to SRAM input
+     - 55 ps setup (derated), hold buffers in the channel
+   * - operand select
+     - a 12-to-1 select and up to 100 um of wire
+   * - multiplier accumulator loop
+     - 40-bit add with select
+   * - bank read-add-write
+     - 24-bit add with saturation, beside the slice
+   * - APB ports
+     - about 4.9 ns of 10 ns
+
+The port delays are in *Manitou-PMON integration notes*. Each path above
+closes in one cycle.
+
+Size
+----
+
+The figures below are estimates. The cell count is set from the first
+synthesis and kept in the runs table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ingress and accumulator
+     - 4,000
+   * - normalizers
+     - 3,000
+   * - solver at 8 multipliers (about 2,500 per multiplier)
+     - 22,000
+   * - back end
+     - 8,000
+   * - fit, results and summary
+     - 6,000
+   * - registers, APB and crossings
+     - 3,000
+   * - clock gates, synchronizers and other logic
+     - 500
+   * - Total
+     - 46,500
+
+``MULTIPLIER_COUNT`` is chosen after the first synthesis. Each of 6, 7, 8,
+10 and 12 is synthesized, and the one whose cell count comes nearest 48,000
+is kept. Only these counts are candidates, because a count that shortens no
+slot would add logic only to reach a size. At the estimates above, 8 is
+nearest. The choice and the counts it rests on are recorded in the runs.
+
+Verification
+------------
+
+A Python reference model implements *Manitou-PMON arithmetic* step by step
+and writes the test vectors into ``tests/cases/``. Its own tests check the
+tables, the fixed-point steps and the tolerances against a floating-point
+solution of the same sums.
+
+The self-checking testbench is written from *Manitou-PMON interface* alone.
+It drives the ports, compares each record and the per-bin results with the
+model's vectors, and checks the registers. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``cases``
+     - the model's cases, among them ``dgd_small``, ``common_phase``,
+       ``bins01``, ``abort_first``, ``dark`` and ``zero_bin``
+   * - ``workload``
+     - windows at the system frame period. It reports the cycles per slot
+       from ``PARAM`` and the latency from the last beat to ``sum_valid``,
+       and fails unless the latency lies between 512 x ``SLOT_CYCLES`` and
+       512 x ``SLOT_CYCLES`` + 200. It also gives the activity for power.
+   * - ``malformed``
+     - each kind of malformed frame, and gaps of 1 to 3 cycles between
+       frames
+   * - ``overrun``
+     - back-to-back windows that the solver cannot keep up with
+   * - ``snapshot``
+     - snapshots taken while records arrive
+   * - ``saturation``
+     - a window long enough to saturate the sums
+   * - ``reset_core``
+     - a core reset alone in mid-traffic, a 5 ns core reset, and an access
+       in the first cycle after the reset ends
+   * - ``reset_apb``
+     - an APB reset alone in mid-access, and an access in the first cycle
+       after it ends
+   * - ``idle_gates``
+     - the clock gates closed while the block is idle, and reset reaching
+       the gated registers
+
+The runs are repeated on the netlists. Mutants are run from the first
+version whose testbench passes, and surviving mutants lead to better tests.
+Coverage is collected from RTL freeze on. A short four-state simulation
+checks that no control output is unknown after reset, and a scan shift
+simulation passes a pattern through all 16 chains. Sign-off
+(``make signoff``) then runs the testbench, equivalence, clock-domain crossings,
+timing in both modes at both corners, the layout checks and the IR drop.
+What passes is stated in the runs table and the README.
+
+ECO provisions
+--------------
+
+Both ECOs are scripts on the routed base. The macros, grid and clock tree
+stay frozen, at most 1% of instances are added or moved, and new flops go on
+existing clock leaves and scan chains. Spare cells are placed near the fit
+and the register file after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Change
+     - Provision in the base
+   * - ECO 1
+     - the weight of a pair is zero when its two shifts differ by more than
+       two
+     - the shifts of both bins reach the weight register of ``pmon_fit``
+   * - ECO 2
+     - ``STATUS`` bit 3 becomes a sticky saturation flag, write one to clear
+     - bit 3 is reserved, and the saturation event reaches the register
+       file and opens its clock gate, so the new flop goes on an existing
+       clock leaf
+
+The ECO levels are ``pmon_eco1`` (the base with ECO 1) and ``pmon_eco2``
+(with both, the shipped ECO revision). Each has its own sign-off
+configuration with the same limits.
