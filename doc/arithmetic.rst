@@ -206,3 +206,8 @@ tolerances on its test cases:
      - 0.05 dB plus 1% of the value, below 40 dB
    * - mean DGD
      - 1% plus 3 units
+
+The per-pair DGD tolerance holds up to 25 dB of PDL. At 30 dB it is missed
+by 56 of 3,066 pairs in the model's test (the worst by 11.8 times), because
+M is renormalized to 16 bits as one block and its small elements keep only a
+few bits. The test stays in the model's suite as a listed miss.
