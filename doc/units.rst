@@ -102,7 +102,8 @@ Normalizers to solver
      - Meaning
    * - ``operand_valid``
      - 1
-     - one cycle a slot, at most once in ``slot_cycles`` cycles
+     - one cycle a slot, a whole number of slots after the previous one, or
+       while the solver's ``busy`` is low
    * - ``operand_slot``
      - 9
      - k
