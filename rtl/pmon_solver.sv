@@ -94,14 +94,11 @@ module pmon_solver
     end
   end
 
-  // Flag a slot that arrives inside a running frame, because its products
-  // would overlap the schedule. Slots must come a whole number of slot
-  // lengths apart, or while busy is low.
-  always_ff @(posedge clk) begin
-    if (!rst && operand_valid && frame_run && !frame_last) begin
-      $error("operand_valid inside a running slot frame");
-    end
-  end
+  // Slots must come a whole number of slot lengths apart, or while busy is
+  // low, because a slot inside a running frame would overlap the schedule.
+  slot_spacing: assert property (@(posedge clk) disable iff (rst)
+                                 !(operand_valid && frame_run && !frame_last))
+    else $error("operand_valid inside a running slot frame");
 
   // delay the frame cycle to the product stages
   always_ff @(posedge clk) begin

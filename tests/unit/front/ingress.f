@@ -1,0 +1,2 @@
+rtl/pmon_ingress.sv
+tests/unit/front/ingress_tb.sv
