@@ -209,11 +209,17 @@ module pmon_ingress (
   logic [8:0]  delay_bin;
   logic [95:0] delay_data;
 
+  // Drop the beat just before a train_sof that cuts the frame, whether or
+  // not the frame is delayed, so the cut frame loses the same beats either way.
+  logic drop_previous;
+
+  assign drop_previous = ctrl_enable && in_frame && sof;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       delay_valid <= 1'b0;
     end else begin
-      delay_valid <= check_valid;
+      delay_valid <= check_valid && !drop_previous;
     end
     delay_delay <= check_delay;
     delay_set <= check_set;
@@ -221,13 +227,12 @@ module pmon_ingress (
     delay_data <= check_data;
   end
 
-  // Prefer the undelayed beat: a delayed beat can meet one only when a
-  // train_sof cuts a delayed frame after an odd number of beats, and that
-  // last beat is then dropped to keep the bank parity.
+  // Pick the beat for this phase. With the beat before a cutting train_sof
+  // dropped, a delayed and an undelayed beat never meet.
   logic pick_check;
   logic pick_delay;
 
-  assign pick_check = check_valid && !check_delay;
+  assign pick_check = check_valid && !check_delay && !drop_previous;
   assign pick_delay = delay_valid && delay_delay;
 
   always_ff @(posedge clk) begin

@@ -96,7 +96,7 @@ module pmon_solver
 
   // Slots must come a whole number of slot lengths apart, or while busy is
   // low, because a slot inside a running frame would overlap the schedule.
-  slot_spacing: assert property (@(posedge clk) disable iff (rst)
+  slot_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                  !(operand_valid && frame_run && !frame_last))
     else $error("operand_valid inside a running slot frame");
 
