@@ -1,0 +1,96 @@
+# Tool commands and rules
+
+tools_default_goal := $(.DEFAULT_GOAL)
+
+# Commands for the root Makefile
+ROUTER ?= laypnr
+ROUTER_EXE ?= $(shell command -v $(ROUTER))
+ROUTER_RUN ?= $(ROUTER) -exit
+SIMULATOR ?= poppy sim
+
+# Run a unit bench: $(call simulate,FILE_LIST,TOP,SEED)
+simulate = $(SIMULATOR) -f $(1) --top $(2) --seed $(3)
+
+# Design inputs
+MULTIPLIER_COUNT ?= 6
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_THREADS ?= 4
+EQCHECK_THREADS ?= 4
+EQCHECK_BUDGET_S ?= 3600
+
+# Synthesis results
+SYNTH_DIR := build/pmon/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/pmon.v
+SYNTH_SDC := $(SYNTH_DIR)/pmon.sdc
+SYNTH_FIGURES := $(SYNTH_DIR)/figures.txt
+SYNTH_LIBRARIES := $(SYNTH_DIR)/libraries.txt
+
+# Hash the inputs and touch the hash only when it changes, so synthesis
+# reruns on a change of content, count or file list, never of a date
+SYNTH_HASH := $(SYNTH_DIR)/inputs.hash
+
+$(SYNTH_HASH): FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@{ echo 'MULTIPLIER_COUNT=$(MULTIPLIER_COUNT)'; sha256sum $(RTL_FILES) tools/synth.tcl constraints/pmon.sdc; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# Placed netlist with its scan chains, from the layout
+PLACED_NETLIST ?= build/pmon/place/pmon.v
+
+# Synthesize into a folder: $(call run_synth,DIR,MULTIPLIER_COUNT)
+define run_synth
+	@mkdir -p $(1)
+	@echo "synth: MULTIPLIER_COUNT=$(2), log in $(1)/synth.log"
+	@SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(1)/run.json \
+	    tools/synth.tcl $(1) $(2) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+	    || { tail -40 $(1)/synth.log; echo "synth: FAILED"; exit 1; }
+	@grep -E '^synth:|FLOW-04[0-2]|^Warning' $(1)/synth.log || true
+endef
+
+.PHONY: synth synth-sweep eqcheck-synth eqcheck-placed tools-present FORCE
+
+# Check that the four tools are installed
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: synthesis, router, simulator and equivalence checker found"
+
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST) $(SYNTH_FIGURES) $(SYNTH_LIBRARIES) &: $(SYNTH_HASH)
+	$(call run_synth,$(SYNTH_DIR),$(MULTIPLIER_COUNT))
+
+# Sizing rule: logic cells at each accepted multiplier count
+SWEEP_COUNTS := 6 7 8 10 12
+SWEEP_DIR := build/syn/sweep
+
+synth-sweep: $(SWEEP_DIR)/cells.txt
+
+$(SWEEP_DIR)/cells.txt: $(foreach count,$(SWEEP_COUNTS),$(SWEEP_DIR)/m$(count)/figures.txt)
+	@printf "%-17s %11s %6s %13s %13s %10s\n" multiplier_count logic_cells flops cell_area_um2 scan_area_um2 slack_ps > $@
+	@for count in $(SWEEP_COUNTS); do \
+	    awk -v count=$$count '{ value[$$1] = $$2 } END { printf "%-17s %11s %6s %13s %13s %10s\n", count, value["logic_cells"], value["flops"], value["cell_area_um2"], value["scan_area_um2"], value["estimate_slack_ps"] }' \
+	        $(SWEEP_DIR)/m$$count/figures.txt >> $@; \
+	done
+	@cat $@
+
+$(SWEEP_DIR)/m%/figures.txt: $(RTL_FILES) tools/synth.tcl constraints/pmon.sdc
+	$(call run_synth,$(SWEEP_DIR)/m$*,$*)
+
+# Equivalence with the RTL: $(call run_eqcheck,WORK_DIR,NETLIST)
+define run_eqcheck
+	@EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
+	    tools/eqcheck/run.sh $(1) $(2) $(SYNTH_LIBRARIES) $(SYNTH_DIR)/stages \
+	    $(MULTIPLIER_COUNT) $(RTL_FILES)
+endef
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call run_eqcheck,build/syn/eqcheck-synth,$(SYNTH_NETLIST))
+
+eqcheck-placed: $(SYNTH_LIBRARIES)
+	@test -f $(PLACED_NETLIST) || { echo "eqcheck: no placed netlist at $(PLACED_NETLIST)"; exit 1; }
+	$(call run_eqcheck,build/syn/eqcheck-placed,$(PLACED_NETLIST))
+
+.DEFAULT_GOAL := $(tools_default_goal)
