@@ -162,7 +162,9 @@ set_input_delay {*}$core_edge -min 0 [pmon_ports scan_en]
 if {$pmon_mode eq "func"} {
     # The tester drives scan_in only while shifting, and shift mode times it
     # at 10 ns. The scan flops' SI setup arcs ignore scan_en, so in func the
-    # port is still timed into the first flop of each chain.
+    # port is still timed into the first flop of each chain. The floorplan
+    # check traces each scan_in to exactly one SI pin, which scan_en = 0
+    # deselects, so no functional path starts here.
     set_false_path -setup -from [pmon_ports scan_in*]
     # Likewise the tester reads scan_out only while shifting. In func the last
     # flop of a chain still drives the port, which its 5 ns budget can't meet

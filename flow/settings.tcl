@@ -1,0 +1,82 @@
+# Layout settings
+
+# Design and kit
+set design pmon
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set vt_tags {L R SL}
+set vt_names {LVT RVT SLVT}
+set bank_master fakeram_256x64
+set results_master fakeram7_256x32
+set power_net VDD
+set ground_net VSS
+
+# Floorplan
+set start_utilization 0.46
+set die_aspect 2.0
+set core_margin_y 1.08
+set core_margin_x [expr {$core_margin_y * $die_aspect}]
+set macro_halo 1.0
+set bank_channel 10.0
+set results_channel 8.0
+set pair_gap 4.0
+set row_min_width 3.0
+
+# Scan flop that each plain flop becomes
+array set scan_twin {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+# Keep the M7 to M9 straps this close: at a 27 um pitch the static drop near the solver was 9% of the supply, at these pitches under 1%.
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.7
+set m8_width 1.6
+set m8_pitch 13.5
+set m8_offset 3.0
+set m9_width 1.6
+set m9_pitch 13.5
+set m9_offset 3.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Taps
+# Taps alternate between rows, so the farthest cell lies about one distance from a tap, inside the 30 um that the kit allows.
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Routing
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+set clock_wire_layer M5
+
+# Scan chains
+set chain_count 16
+set pclk_chain 15
+set west_chains 8
+set scan_enable_fanout 32
+set scan_enable_leaf BUFx4f_ASAP7_75t_L
+set scan_enable_trunk BUFx12f_ASAP7_75t_L
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set place_density 0.50
+set place_seed 1
+set band_density_limit 0.55
+set thread_count 8
