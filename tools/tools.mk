@@ -8,8 +8,10 @@ ROUTER_EXE ?= $(shell command -v $(ROUTER))
 ROUTER_RUN ?= $(ROUTER) -exit
 SIMULATOR ?= poppy sim
 
-# Run a unit bench: $(call simulate,FILE_LIST,TOP,SEED)
+# Run a unit bench: $(call simulate,FILE_LIST,TOP,SEED), or with one
+# parameter set: $(call simulate_with,FILE_LIST,TOP,SEED,NAME=VALUE)
 simulate = $(SIMULATOR) -f $(1) --top $(2) --seed $(3)
+simulate_with = $(SIMULATOR) -f $(1) --top $(2) --seed $(3) -G $(4)
 
 # Design inputs
 MULTIPLIER_COUNT ?= 6
