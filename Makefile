@@ -86,3 +86,53 @@ doc/layout.png: $(LAYOUT_DIR)/7_place.odb flow/picture.tcl
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.hash $(LAYOUT_DIR)/*.log
+
+# Model, generated files and unit benches
+UNIT_DIR := build/units
+SOLVER_COUNTS := 6 7 8 10 12
+
+.PHONY: check model-test generated-check unit-test bench-signoff early-check
+
+model-test:
+	@echo "test: reference model"
+	@cd model && python3 -m pytest -q -p no:cacheprovider
+
+generated-check:
+	@echo "test: generated files against their generators"
+	@python3 scripts/gen_cases.py --check
+	@python3 scripts/gen_slot_table.py --check
+	@python3 scripts/gen_slot_table.py --self-test
+	@python3 scripts/gen_math_tables.py --check
+
+unit-test:
+	@mkdir -p $(UNIT_DIR)
+	@python3 tests/unit/solver/gen_vectors.py --out build/solver/vectors > $(UNIT_DIR)/solver_vectors.log
+	@for count in $(SOLVER_COUNTS); do \
+	    echo "test: solver unit bench at $$count multipliers"; \
+	    $(call simulate_with,tests/unit/solver/solver.f,tb_solver,1,MULTIPLIER_COUNT=$$count) > $(UNIT_DIR)/solver_$$count.log 2>&1 \
+	        || { tail -20 $(UNIT_DIR)/solver_$$count.log; exit 1; }; \
+	    tail -2 $(UNIT_DIR)/solver_$$count.log | head -1; \
+	done
+	@python3 tests/unit/backend/gen_backend_vectors.py --out build/backend/backend_vectors.hex > $(UNIT_DIR)/backend_vectors.log
+	@python3 tests/unit/fit/gen_fit_vectors.py --out build/fit/fit_vectors.hex > $(UNIT_DIR)/fit_vectors.log
+	@for bench in backend/backend.f:tb_pmon_backend fit/fit.f:tb_pmon_fit front/ingress.f:ingress_tb front/accum.f:accum_tb front/apb.f:apb_tb; do \
+	    list=tests/unit/$${bench%%:*}; top=$${bench##*:}; \
+	    echo "test: unit bench $$top"; \
+	    $(call simulate,$$list,$$top,1) > $(UNIT_DIR)/$$top.log 2>&1 \
+	        || { tail -20 $(UNIT_DIR)/$$top.log; exit 1; }; \
+	    grep -E '^(PASS|[0-9]+ passed)' $(UNIT_DIR)/$$top.log | tail -1; \
+	done
+
+# Sign-off checks that need only the sources
+bench-signoff:
+	@echo "test: sign-off lock, design, bench and mutants"
+	@signoff run signoff/pmon.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci
+
+# Constraints and taps of the placed design, before routing
+early-check: $(LAYOUT_DIR)/7_place.odb
+	@echo "test: sign-off early checks on $(LAYOUT_DIR)/7_place.def"
+	@signoff run signoff/pmon.toml --early $(LAYOUT_DIR)/7_place.def -j 6
+
+# Everything that CI runs
+check: tools-present model-test generated-check unit-test bench-signoff place eqcheck-placed early-check check-floorplan check-floorplan-fails
+	@echo "check: all passed"

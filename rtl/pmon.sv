@@ -1,7 +1,7 @@
 // Manitou-PMON polarization monitor
 
 module pmon #(
-  parameter int MULTIPLIER_COUNT = 8
+  parameter int MULTIPLIER_COUNT = 6
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
