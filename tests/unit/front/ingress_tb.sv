@@ -75,11 +75,10 @@ module ingress_tb;
     FIRST_EOF
   } kind_t;
 
-  // Queue expected beats, each with a flag for the one that may be dropped
+  // Queue expected beats
   typedef struct {
     logic [8:0]  bin;
     logic [95:0] data;
-    logic        droppable;
   } beat_t;
 
   beat_t expected [$];
@@ -107,10 +106,6 @@ module ingress_tb;
       beats_seen++;
       if (beat_bin[0] != u_ingress.phase) begin
         fail($sformatf("bin %0d on the wrong phase", beat_bin));
-      end
-      while ((expected.size() > 1) && expected[0].droppable && (expected[0].bin != beat_bin)) begin
-        void'(expected.pop_front());
-        dropped++;
       end
       if (!checking) begin
         passed++;
@@ -176,8 +171,10 @@ module ingress_tb;
       eof = k == 511;
       valid = 1'b1;
       if ((kind == ABORT) && (k == position)) begin
+        // Expect the beat just before the cutting train_sof to be dropped
         if (take && (k > 0)) begin
-          expected[expected.size() - 1].droppable = k[0];
+          void'(expected.pop_back());
+          dropped++;
         end
         return;
       end
@@ -201,7 +198,7 @@ module ingress_tb;
       end
       drive(valid, sof, eof, bin, data);
       if (take && valid && (kind != FIRST_BIN) && (kind != FIRST_EOF) && !((kind != GOOD) && (kind != MISSING_EOF) && (k >= position)) && !((kind == MISSING_EOF) && (k == 511))) begin
-        expected.push_back('{bin, data, 1'b0});
+        expected.push_back('{bin, data});
       end
     end
   endtask
@@ -290,7 +287,7 @@ module ingress_tb;
     expect_count("frames taken", taken_count, frames);
     expect_count("frame errors", error_count, errors);
     expect_count("windows done", done_count, frames / 2);
-    $display("beats dropped at odd cuts: %0d", dropped);
+    $display("beats dropped before a cutting train_sof: %0d", dropped);
 
     // Discard whole frames while no set is free and flag the next record
     $display("overrun");
