@@ -321,7 +321,9 @@ module accum_tb;
       data = random_data();
       position = k;
       drive(1'b1, k == 0, k == 511, 9'(k), data);
-      if (taken) begin
+
+      // Leave out the beat just before a cutting train_sof, which the ingress drops
+      if (taken && !(cut && (length < 512) && (k == length - 1))) begin
         add_beat(k, data);
       end
     end
