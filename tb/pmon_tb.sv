@@ -51,6 +51,7 @@ module pmon_tb;
   localparam int LOG_SIZE        = 256;
   localparam int ERROR_LIMIT     = 100;
   localparam int BEATS_TO_SATURATE = 66000;
+  localparam int COUNTED_FRAMES  = 1 << 20;
 
   // Connect every port
   logic        clk_core = 1'b0;
@@ -113,10 +114,11 @@ module pmon_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
 
-    // Split the period on the 1 ps grid so that the cycle keeps its exact length
-    high_time = $floor(period_ns * 500.0) / 1000.0;
-    low_time = period_ns - high_time;
+    // Split the period on the 1 ps grid so that the cycle keeps its exact length. The
+    // split is taken again every cycle, because a test may slow the clock for a while.
     forever begin
+      high_time = $floor(period_ns * 500.0) / 1000.0;
+      low_time = period_ns - high_time;
       #(low_time) clk_core = 1'b1;
       #(high_time) clk_core = 1'b0;
     end
@@ -539,6 +541,24 @@ module pmon_tb;
     return int'(CTRL_ENABLE) | (window_log2 << 4);
   endfunction
 
+  // Capture a snapshot with records going on, and check it against the record log
+  task automatic snapshot_between_records(input string label);
+    logic [63:0] record;
+    logic [31:0] frames;
+    logic [31:0] frame_errors;
+    logic [31:0] records;
+    int          count_before;
+
+    count_before = record_count;
+    snapshot(record, frames, frame_errors, records);
+    if (int'(records) < count_before || int'(records) > record_count)
+      report_error($sformatf("%s: SNAP_RECORDS %0d outside %0d to %0d", label, records, count_before, record_count));
+    else if (record !== ((records == 0) ? 64'h0 : record_log[(int'(records) - 1) % LOG_SIZE]))
+      report_error($sformatf("%s: captured record %h is not record %0d", label, record, int'(records) - 1));
+    if (frames < records)
+      report_error($sformatf("%s: SNAP_FRAMES %0d below SNAP_RECORDS %0d", label, frames, records));
+  endtask
+
   // Run one window of the loaded case and check its record
   task automatic run_case(input int gap_mode, input logic check_bins, input logic [31:0] extra_ctrl);
     reg_write(REG_CTRL, window_ctrl(case_window_log2) | extra_ctrl);
@@ -600,6 +620,166 @@ module pmon_tb;
     $display("FIGURE latency_cycles %0d", worst_latency);
   endtask
 
+  // Build a bin close to rank one. H12 and H22 are H11 and H21 times a complex factor of
+  // 0.6 to 0.9 in magnitude, plus an offset on H22, so the smaller eigenvalue of H^H H falls
+  // near the resolution of the CORDIC. The factor's real part changes sign from bin to bin,
+  // which turns the sign of r. Each frame adds its own small term to every component, which
+  // leaves low mantissa bits set after the window's sums are normalized.
+  function automatic logic [95:0] steep_beat(input int bin, input int frame);
+    int          h [0:7];
+    int          factor_re;
+    int          factor_im;
+    logic [95:0] data;
+
+    h[0] = 1500 - 2 * (bin % 50);
+    h[1] = (bin % 23) * 9 + 200;
+    h[4] = (bin % 37) * 13 - 700;
+    h[5] = 900 - (bin % 29) * 17;
+    factor_re = (bin % 2 == 1) ? -(600 + (bin % 41) * 7) : 600 + (bin % 41) * 7;
+    factor_im = (bin % 19) * 21 - 300;
+    h[2] = (factor_re * h[0] - factor_im * h[1] + 512) >>> 10;
+    h[3] = (factor_re * h[1] + factor_im * h[0] + 512) >>> 10;
+    h[6] = ((factor_re * h[4] - factor_im * h[5] + 512) >>> 10) + bin % 43 - 21;
+    h[7] = ((factor_re * h[5] + factor_im * h[4] + 512) >>> 10) + bin % 11 - 5;
+    for (int c = 0; c < 8; c++)
+      data[12 * c +: 12] = 12'(h[c] + (bin * (c + 3) + frame * (2 * c + 5)) % 17 - 8);
+    return data;
+  endfunction
+
+  // Fold one result word into a CRC-32 (reflected, polynomial 04C11DB7), low byte first
+  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] word);
+    logic [31:0] value;
+
+    value = crc ^ word;
+    for (int i = 0; i < 32; i++)
+      value = value[0] ? ((value >> 1) ^ 32'hEDB8_8320) : (value >> 1);
+    return value;
+  endfunction
+
+  // Expect the reference model's record and CRC-32 of the 512 result words for a window of
+  // 32 frames of steep_beat. scripts/gen_bench_constants.py --check holds them to the model.
+  localparam int          STEEP_WINDOW_LOG2 = 5;
+  localparam logic [63:0] STEEP_RECORD = 64'h00FF_F488_014D_49B7;
+  localparam logic [31:0] STEEP_CRC = 32'hECEA_443B;
+
+  task automatic run_steep();
+    logic [31:0] word;
+    logic [31:0] crc;
+    int          infinite;
+
+    $display("case steep: window 2^%0d, bins close to rank one", STEEP_WINDOW_LOG2);
+    reg_write(REG_CTRL, window_ctrl(STEEP_WINDOW_LOG2));
+    for (int frame = 0; frame < (1 << STEEP_WINDOW_LOG2); frame++) begin
+      for (int bin = 0; bin < BINS; bin++) begin
+        @(negedge clk_core);
+        drive_beat(bin == 0, bin == BINS - 1, 9'(bin), steep_beat(bin, frame));
+      end
+    end
+    idle(1);
+    expect_record(STEEP_RECORD, "steep");
+
+    crc = 32'hFFFF_FFFF;
+    infinite = 0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      reg_read(REG_RESULTS + 12'(4 * bin), word);
+      words_read[bin] = word;
+      crc = crc32_word(crc, word);
+      if (word[31:16] == 16'hFFFF)
+        infinite++;
+    end
+    crc = ~crc;
+    $display("steep: %0d bins at the infinite PDL code, CRC-32 of the words %h", infinite, crc);
+    if (crc !== STEEP_CRC) begin
+      report_error($sformatf("steep: CRC-32 of the result words is %h, expected %h", crc, STEEP_CRC));
+      for (int bin = 0; bin < 8; bin++)
+        $display("  bin %0d reads %h", bin, words_read[bin]);
+    end
+  endtask
+
+  // Build a frame that is faint but for bins 200 to 202, which are near full scale. Bins 199
+  // and 203 shift by 19 and the others by 21 to 24, so only pairs 199 to 202 take a weight
+  // and the fit's denominator stays small.
+  function automatic logic [95:0] faint_beat(input int bin);
+    int          base;
+    int          drop;
+    logic [95:0] data;
+
+    drop = (bin == 199 || bin == 203) ? 6 : 8 + bin % 4;
+    for (int c = 0; c < 8; c++) begin
+      base = (bin * (3 * c + 7) + 11 * c) % 2001 - 1000;
+      if (bin >= 200 && bin <= 202)
+        data[12 * c +: 12] = 12'(2 * base);
+      else
+        data[12 * c +: 12] = 12'((base >= 0) ? (base >> drop) : -((-base) >> drop));
+    end
+    return data;
+  endfunction
+
+  // Expect the reference model's record and CRC-32 of the result words for one faint frame,
+  // held to the model by scripts/gen_bench_constants.py --check
+  localparam logic [63:0] FAINT_RECORD = 64'h00FF_F443_FEB4_003F;
+  localparam logic [31:0] FAINT_CRC = 32'hDF03_0369;
+
+  task automatic run_faint();
+    logic [31:0] word;
+    logic [31:0] crc;
+
+    $display("case faint: window 2^0, three bins near full scale");
+    reg_write(REG_CTRL, window_ctrl(0));
+    for (int bin = 0; bin < BINS; bin++) begin
+      @(negedge clk_core);
+      drive_beat(bin == 0, bin == BINS - 1, 9'(bin), faint_beat(bin));
+    end
+    idle(1);
+    expect_record(FAINT_RECORD, "faint");
+
+    crc = 32'hFFFF_FFFF;
+    for (int bin = 0; bin < BINS; bin++) begin
+      reg_read(REG_RESULTS + 12'(4 * bin), word);
+      words_read[bin] = word;
+      crc = crc32_word(crc, word);
+    end
+    crc = ~crc;
+    $display("faint: CRC-32 of the words %h", crc);
+    if (crc !== FAINT_CRC) begin
+      report_error($sformatf("faint: CRC-32 of the result words is %h, expected %h", crc, FAINT_CRC));
+      for (int bin = 198; bin < 205; bin++)
+        $display("  bin %0d reads %h", bin, words_read[bin]);
+    end
+  endtask
+
+  // Repeat core accesses with clk_core slowed, so that each handshake spans more pclk cycles
+  task automatic check_slow_core();
+    real         periods [0:5];
+    real         saved_period;
+    logic [31:0] param;
+    logic [31:0] control;
+    int          bin;
+
+    periods = '{1.4, 2.1, 2.9, 3.7, 4.6, 5.9};
+    saved_period = period_ns;
+    reg_read(REG_PARAM, param);
+    foreach (periods[i]) begin
+      period_ns = periods[i];
+      wait_cycles(2);
+      $display("core accesses with clk_core at %0.1f ns", period_ns);
+      for (int step = 0; step < 4; step++) begin
+        control = 32'((i + step) % 16 << 4) | ((step % 2 == 1) ? CTRL_RESULT_HOLD : 32'h0);
+        reg_write(REG_CTRL, control);
+        reg_check(REG_CTRL, control, 32'hFFFF_FFFF, "CTRL with a slow core clock");
+        reg_write(REG_INT_ENABLE, 32'((i * 4 + step) % 15 + 1));
+        reg_check(REG_INT_ENABLE, 32'((i * 4 + step) % 15 + 1), 32'hFFFF_FFFF, "INT_ENABLE with a slow core clock");
+        reg_check(REG_PARAM, param, 32'hFFFF_FFFF, "PARAM with a slow core clock");
+        bin = (i * 97 + step * 61) % BINS;
+        reg_check(REG_RESULTS + 12'(4 * bin), bin_data[bin], 32'hFFFF_FFFF, "result word with a slow core clock");
+      end
+    end
+    period_ns = saved_period;
+    wait_cycles(2);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_INT_ENABLE, 32'h0);
+  endtask
+
   // Run every case in sequence
   task automatic run_cases();
     string names [0:7];
@@ -610,6 +790,9 @@ module pmon_tb;
       load_case(names[i]);
       run_case(0, 1'b1, 32'h0);
     end
+    check_slow_core();
+    run_steep();
+    run_faint();
   endtask
 
   // Hold the core in reset while its traffic goes on, then release it just before a first beat
@@ -666,6 +849,7 @@ module pmon_tb;
     int          probe_waits;
     logic        probe_error;
     int          sweep_delays [0:1];
+    int          closing_offset;
 
     sweep_delays = '{37, 2501};
 
@@ -764,6 +948,33 @@ module pmon_tb;
     expect_record(case_record, "record after resets mid-sweep");
     check_results("results after resets mid-sweep");
 
+    // Reset in the first cycles of the fit's closing, then run a window as soon as the core answers
+    closing_offset = int'(record_cycle[(records_checked - 1) % LOG_SIZE] - last_beat_cycle) - 58;
+    for (int i = 0; i < 4; i++) begin
+      send_window(1, 0);
+      while (cycle < last_beat_cycle + closing_offset + 3 * i)
+        @(negedge clk_core);
+      $display("core reset %0d cycles before the record was due", 58 - 3 * i);
+      rst_core_n = 1'b0;
+      wait_cycles(6);
+      @(posedge clk_core);
+      #0.1 rst_core_n = 1'b1;
+      records_before = record_count;
+      value = 32'h0;
+      for (int poll = 0; poll < 20 && (value & CORE_SEEN) == 0; poll++)
+        reg_read(REG_CORE_RESET, value);
+      if ((value & CORE_SEEN) == 0)
+        report_error("CORE_RESET.SEEN not set after a reset in the closing");
+      wait_core_ready();
+      reg_write(REG_CTRL, window_ctrl(0));
+      send_window(1, 0);
+      expect_record(case_record, "record of the window after a reset in the closing");
+      check_results("results after a reset in the closing");
+      if (record_count != records_before + 1)
+        report_error($sformatf("%0d records after a reset in the closing, expected 1", record_count - records_before));
+      clear_seen();
+    end
+
     // Reset the core under a core write in flight, at points across the handshake
     for (int step = 0; step < 16; step++) begin
       fork
@@ -797,6 +1008,31 @@ module pmon_tb;
     reg_check(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after 5 ns reset");
     clear_seen();
     expect_irq(1'b0, "SEEN interrupt cleared after 5 ns reset");
+
+    // Start a core read as the reset flag crosses, so that it meets every state of the handshake
+    for (int step = 0; step < 8; step++) begin
+      fork
+        begin
+          @(posedge pclk);
+          #(0.5 + 1.25 * step) rst_core_n = 1'b0;
+          wait_cycles(6);
+          @(posedge clk_core);
+          #0.1 rst_core_n = 1'b1;
+        end
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          apb_transfer(1'b0, REG_CTRL, 32'h0, value, probe_error, probe_waits);
+        end
+      join
+      $display("psel %0.2f ns after the core reset: pslverr %b, data %h after %0d wait states",
+               14.5 - 1.25 * step, probe_error, value, probe_waits);
+      if (probe_error !== 1'b1 || value !== 32'h0)
+        report_error("read started as the reset flag crossed was not refused");
+      wait_core_ready();
+      reg_check(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after a read met the reset flag");
+      clear_seen();
+    end
   endtask
 
   // Reset the APB side while records keep coming
@@ -870,6 +1106,18 @@ module pmon_tb;
         apb_transfer(1'b0, REG_CORE_RESET, 32'h0, value, error, waits);
         if (error !== 1'b0 || value !== 32'h0)
           report_error($sformatf("CORE_RESET read first after APB reset gave pslverr %b, data %h", error, value));
+
+        // Write and read back while frames and records go on
+        $display("register writes under traffic");
+        for (int step = 0; step < 12; step++) begin
+          reg_write(REG_INT_ENABLE, 32'((step * 7 + 1) % 16));
+          reg_check(REG_INT_ENABLE, 32'((step * 7 + 1) % 16), 32'hFFFF_FFFF, "INT_ENABLE under traffic");
+          reg_write(REG_CORE_RESET, (step % 2 == 0) ? CORE_IRQ_ENABLE : 32'h0);
+          reg_check(REG_CORE_RESET, (step % 2 == 0) ? CORE_IRQ_ENABLE : 32'h0, 32'hFFFF_FFFF, "CORE_RESET under traffic");
+          reg_check(REG_CTRL, window_ctrl(0), 32'hFFFF_FFFF, "CTRL under traffic");
+          snapshot_between_records("snapshot under traffic");
+        end
+        reg_write(REG_INT_ENABLE, INT_RECORD);
         wait_records(record_count + 2, 2 * 6144 + RECORD_TIMEOUT);
         stop_traffic = 1'b1;
       end
@@ -970,6 +1218,51 @@ module pmon_tb;
     idle(1);
   endtask
 
+  // Send a window of four frames cut by a gap after a few beats each. With one gap cycle
+  // a bin comes back while its previous sum is still on its way to the bank.
+  task automatic send_short_window(input int beats, input int gap);
+    for (int frame = 0; frame < 4; frame++) begin
+      for (int bin = 0; bin < beats; bin++) begin
+        @(negedge clk_core);
+        drive_beat(bin == 0, 1'b0, 9'(bin), steep_beat(bin + 7 * frame, frame));
+      end
+      idle(gap);
+    end
+  endtask
+
+  task automatic compare_short_frames(input int beats, input int lead);
+    logic [63:0] spread_record;
+    logic [31:0] spread_words [0:3];
+    logic [31:0] word;
+    int          records_before;
+
+    $display("four frames of %0d beats, one gap cycle apart, %0d cycles of lead", beats, lead);
+    reg_write(REG_CTRL, window_ctrl(2));
+    records_before = record_count;
+    send_short_window(beats, 9);
+    wait_records(records_before + 1, RECORD_TIMEOUT);
+    spread_record = record_log[records_before % LOG_SIZE];
+    for (int bin = 0; bin < 4; bin++)
+      reg_read(REG_RESULTS + 12'(4 * bin), spread_words[bin]);
+    if ((spread_record & (FLAG_FRAME_ERROR | FLAG_NO_RESULT)) !== FLAG_FRAME_ERROR && beats > 1)
+      report_error($sformatf("spread short frames: record %h, expected a result and the frame-error flag", spread_record));
+
+    records_before = record_count;
+    idle(lead);
+    send_short_window(beats, 1);
+    wait_records(records_before + 1, RECORD_TIMEOUT);
+    if (record_log[records_before % LOG_SIZE][59:0] !== spread_record[59:0])
+      report_error($sformatf("%0d-beat frames one gap apart: record %h, spread out %h", beats,
+                             record_log[records_before % LOG_SIZE], spread_record));
+    for (int bin = 0; bin < 4; bin++) begin
+      reg_read(REG_RESULTS + 12'(4 * bin), word);
+      if (word !== spread_words[bin])
+        report_error($sformatf("%0d-beat frames one gap apart: bin %0d reads %h, spread out %h", beats, bin, word,
+                               spread_words[bin]));
+    end
+    records_checked = record_count;
+  endtask
+
   task automatic run_malformed();
     string       kinds [0:6];
     logic [63:0] record;
@@ -982,6 +1275,7 @@ module pmon_tb;
 
     logic [63:0] sof_records [0:1];
     logic [31:0] sof_words [0:7];
+    logic [31:0] held_snapshot [0:4];
     logic [31:0] word;
     int          windows;
 
@@ -1028,6 +1322,24 @@ module pmon_tb;
         report_error($sformatf("snapshot record %h, last issued %h", snap_record, record_log[(record_count - 1) % LOG_SIZE]));
     end
 
+    // Check that the captured values hold while the counts move on
+    records_before = record_count;
+    send_malformed(0);
+    wait_records(records_before + 1, RECORD_TIMEOUT);
+    records_checked = record_count;
+    reg_read(REG_SNAP_RECORD_LO, held_snapshot[0]);
+    reg_read(REG_SNAP_RECORD_HI, held_snapshot[1]);
+    reg_read(REG_SNAP_FRAMES, held_snapshot[2]);
+    reg_read(REG_SNAP_ERRORS, held_snapshot[3]);
+    reg_read(REG_SNAP_RECORDS, held_snapshot[4]);
+    if ({held_snapshot[1], held_snapshot[0]} !== snap_record || held_snapshot[2] !== frames
+        || held_snapshot[3] !== frame_errors || held_snapshot[4] !== records)
+      report_error($sformatf("snapshot moved without a SNAPSHOT write: %h %h, %0d frames, errors %h, %0d records",
+                             held_snapshot[1], held_snapshot[0], held_snapshot[2], held_snapshot[3], held_snapshot[4]));
+    snapshot(snap_record, frames, frame_errors, records);
+    if (frames !== held_snapshot[2] + 1 || frame_errors !== held_snapshot[3] + 1 || records !== held_snapshot[4] + 1)
+      report_error($sformatf("next snapshot: %0d frames, errors %h, %0d records", frames, frame_errors, records));
+
     // Cut a frame with a second sof while writes to its bins are in flight, and compare with a plain cut
     for (int window_log2 = 0; window_log2 < 2; window_log2++) begin
       reg_write(REG_CTRL, window_ctrl(window_log2));
@@ -1059,6 +1371,12 @@ module pmon_tb;
         end
         records_checked = record_count;
       end
+    end
+
+    // Compare short frames sent one gap cycle apart with the same frames spread out
+    for (int beats = 1; beats <= 3; beats++) begin
+      for (int lead = 0; lead < 2; lead++)
+        compare_short_frames(beats, lead);
     end
 
     // Leave 1, 2 and 3 idle cycles between frames
@@ -1141,6 +1459,35 @@ module pmon_tb;
       expected = FLAG_FRAME_ERROR | FLAG_NO_RESULT | ((i - first_record != 1) ? FLAG_OVERRUN : 64'h0);
       if (record_log[i % LOG_SIZE][59:0] !== expected[59:0])
         report_error($sformatf("one-beat record %0d is %h, expected %h", i - first_record, record_log[i % LOG_SIZE], expected));
+    end
+    records_checked = record_count;
+
+    // Take 2^20 one-beat frames into windows of 2^15, so the frame counter passes bit 20
+    $display("%0d one-beat frames in windows of 2^15", COUNTED_FRAMES);
+    reg_write(REG_CTRL, window_ctrl(15));
+    frames_before = int'(frames);
+    first_record = record_count;
+    for (int i = 0; i < COUNTED_FRAMES; i++) begin
+      @(negedge clk_core);
+      drive_beat(1'b1, 1'b1, 9'd0, frame_data[i % BINS]);
+    end
+    idle(1);
+    wait_records(first_record + COUNTED_FRAMES / (1 << 15), RECORD_TIMEOUT);
+    snapshot(snap_record, frames, frame_errors, records);
+    $display("%0d frames taken, errors %h, %0d records", frames - 32'(frames_before), frame_errors,
+             record_count - first_record);
+    if (frames !== 32'(frames_before + COUNTED_FRAMES))
+      report_error($sformatf("SNAP_FRAMES %0d, expected %0d", frames, frames_before + COUNTED_FRAMES));
+    if (frame_errors !== 32'hFFFF_FFFF)
+      report_error($sformatf("SNAP_ERRORS %h, expected both counts saturated", frame_errors));
+    if (records !== 32'(record_count) || snap_record !== record_log[(record_count - 1) % LOG_SIZE])
+      report_error($sformatf("snapshot record %h and count %0d are not the last issued", snap_record, records));
+    for (int i = first_record; i < record_count; i++) begin
+      expected = FLAG_FRAME_ERROR | FLAG_NO_RESULT;
+      if ((record_log[i % LOG_SIZE][59:0] & ~FLAG_OVERRUN[59:0]) !== expected[59:0]
+          || (i > first_record && (record_log[i % LOG_SIZE] & FLAG_OVERRUN) != 0))
+        report_error($sformatf("counted window %0d gave record %h, expected %h", i - first_record, record_log[i % LOG_SIZE],
+                               expected));
     end
     records_checked = record_count;
   endtask
@@ -1543,6 +1890,7 @@ module pmon_tb;
       "saturation": limit_us = 6000.0;
       "snapshot":   limit_us = 1000.0;
       "hold":       limit_us = 1000.0;
+      "overrun":    limit_us = 2000.0;
       default:      limit_us = 600.0;
     endcase
 
