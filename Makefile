@@ -1,11 +1,12 @@
 # Manitou-PMON build
 
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := final
 
 LAYOUT_DIR := build/pnr
 PLACED_NETLIST ?= $(LAYOUT_DIR)/7_place.v
 
 include tools/tools.mk
+include tools/checks.mk
 
 SDC := constraints/pmon.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
@@ -103,6 +104,7 @@ generated-check:
 	@python3 scripts/gen_slot_table.py --check
 	@python3 scripts/gen_slot_table.py --self-test
 	@python3 scripts/gen_math_tables.py --check
+	@python3 scripts/gen_bench_constants.py --check
 
 unit-test:
 	@mkdir -p $(UNIT_DIR)
@@ -125,8 +127,8 @@ unit-test:
 
 # Sign-off checks that need only the sources
 bench-signoff:
-	@echo "test: sign-off lock, design, bench and mutants"
-	@signoff run signoff/pmon.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci
+	@echo "test: sign-off lock, design, bench, coverage and mutants"
+	@signoff run signoff/pmon.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 
 # Constraints and taps of the placed design, before routing
 early-check: $(LAYOUT_DIR)/7_place.odb
@@ -136,3 +138,57 @@ early-check: $(LAYOUT_DIR)/7_place.odb
 # Everything that CI runs
 check: tools-present model-test generated-check unit-test bench-signoff place eqcheck-placed early-check check-floorplan check-floorplan-fails
 	@echo "check: all passed"
+
+# Clock tree, routing and the final layout
+8_cts_script := cts
+8_cts_inputs := flow/scenes.tcl flow/constraints.tcl flow/check_supply.tcl $(SDC) $(LAYOUT_DIR)/7_place.odb
+9_global_route_script := global_route
+9_global_route_inputs := flow/scenes.tcl flow/constraints.tcl flow/check_supply.tcl $(SDC) $(LAYOUT_DIR)/8_cts.odb
+10_route_script := route
+10_route_inputs := flow/scenes.tcl flow/constraints.tcl flow/check_supply.tcl $(SDC) $(LAYOUT_DIR)/9_global_route.odb
+11_eco_script := eco
+11_eco_inputs := flow/scenes.tcl flow/constraints.tcl flow/check_supply.tcl $(SDC) $(LAYOUT_DIR)/10_route.odb
+12_final_script := final
+12_final_inputs := flow/check_supply.tcl $(LAYOUT_DIR)/11_eco.odb
+$(eval $(call stage_rule,8_cts,7_place))
+$(eval $(call stage_rule,9_global_route,8_cts))
+$(eval $(call stage_rule,10_route,9_global_route))
+$(eval $(call stage_rule,11_eco,10_route))
+$(eval $(call stage_rule,12_final,11_eco))
+
+.PHONY: cts global_route route final check-clock-tree check-clock-tree-fails
+
+cts: $(LAYOUT_DIR)/8_cts.odb
+global_route: $(LAYOUT_DIR)/9_global_route.odb
+route: $(LAYOUT_DIR)/11_eco.odb
+final: $(LAYOUT_DIR)/12_final.gds
+
+# Merge the kit's cell layouts into the routed DEF
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+$(LAYOUT_DIR)/12_final.gds: $(LAYOUT_DIR)/12_final.odb flow/stream.py
+	@echo "layout: GDS merge (stream.py), log in $(LAYOUT_DIR)/12_final_gds.log"
+	@klayout -b -r flow/stream.py -rd design=pmon -rd def_file=$(LAYOUT_DIR)/12_final.def -rd out_file=$@ \
+	    -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_256x32.lef" \
+	    -rd cell_gds_files="$(foreach tag,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
+	    -rd empty_cells="fakeram.*" > $(LAYOUT_DIR)/12_final_gds.log 2>&1 \
+	    || { rm -f $@; tail -20 $(LAYOUT_DIR)/12_final_gds.log; echo "layout: GDS merge FAILED"; exit 1; }
+	@grep '^stream:' $(LAYOUT_DIR)/12_final_gds.log
+
+# Measure the clock tree on the routed layout
+check-clock-tree: SHELL := /bin/bash
+check-clock-tree: $(LAYOUT_DIR)/12_final.odb
+	@DEF=$(LAYOUT_DIR)/12_final.def openroad -no_splash -exit scripts/check_clock_tree.tcl > $(LAYOUT_DIR)/clock_tree.log 2>&1; \
+	    status=$$?; grep -v -E '^\[(INFO|WARNING)' $(LAYOUT_DIR)/clock_tree.log | grep -v '^$$'; exit $$status
+
+# The check must fail on the same layout against limits of 100 ps and 10 ps
+check-clock-tree-fails: SHELL := /bin/bash
+check-clock-tree-fails: $(LAYOUT_DIR)/12_final.odb
+	@echo "check: clock tree against 100 ps insertion and 10 ps skew, which must fail"
+	@DEF=$(LAYOUT_DIR)/12_final.def CLOCK_INSERTION_LIMIT=100 CLOCK_SKEW_LIMIT=10 \
+	    openroad -no_splash -exit scripts/check_clock_tree.tcl > $(LAYOUT_DIR)/clock_tree_tight.log 2>&1; \
+	    status=$$?; grep -E 'FAIL' $(LAYOUT_DIR)/clock_tree_tight.log; \
+	    if [ $$status -eq 0 ]; then echo "check: the tight limits passed"; exit 1; fi; \
+	    grep -q '^insertion_delay_ps .* FAIL$$' $(LAYOUT_DIR)/clock_tree_tight.log && grep -q '^skew_ps .* FAIL$$' $(LAYOUT_DIR)/clock_tree_tight.log \
+	        || { echo "check: failed for another reason"; exit 1; }; \
+	    echo "check: the tight limits failed, as they must"

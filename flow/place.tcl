@@ -7,6 +7,9 @@ read_db $::env(IN).odb
 source $flow_dir/constraints.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 
+# Buffer every port, so each pin of the block meets a single cell
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design

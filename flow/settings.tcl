@@ -80,3 +80,45 @@ set place_density 0.50
 set place_seed 1
 set band_density_limit 0.55
 set thread_count 8
+
+# Corners and modes
+set modes {func shift}
+set corners {SS FF}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Clock tree
+# SLVT buffers shorten the insertion delay. The tree holds a few hundred of them, which count little against the SLVT share.
+set tree_root_cell BUFx24_ASAP7_75t_SL
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set tree_min_layer M5
+set tree_max_layer M7
+set tree_rule clock_double
+set tree_max_skew 40
+set tree_max_slew 60
+set insertion_limit 350
+set skew_limit 80
+# SRAM clock pins join the tree this far ahead of the mean register arrival, which helps hold at their inputs.
+set macro_clock_lead 30
+set macro_clock_cell BUFx16f_ASAP7_75t_SL
+
+# Repair after the tree
+set setup_margin 5
+set hold_margin 10
+
+# Global route
+set route_adjustment 0.2
+
+# Detailed route
+set route_iterations 64
+
+# Repair on the routed layout
+set eco_hold_margin 5
+set eco_route_rounds 2
+
+# Fill
+# Decap cells are left out, because placed after routing they can break spacing to the wires.
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

@@ -8,8 +8,8 @@ patience = 2
 
 [files]
 synth = "build/pmon/synth/pmon.v"
-def = "build/pmon/final/pmon.def"
-gds = "build/pmon/final/pmon.gds"
+def = "build/pnr/12_final.def"
+gds = "build/pnr/12_final.gds"
 
 # Modes
 [[mode]]
@@ -48,3 +48,14 @@ scheme = "other"
 from = ["rst_core_n", "presetn"]
 modes = ["shift"]
 reason = "in scan shift the reset synchronizers are stages of a chain and carry shift data"
+
+# Inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, and the interface ignores bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no writable register field lies above bit 8 (CTRL.RESULT_HOLD and CORE_RESET.IRQ_ENABLE are the highest); the bits are reserved"

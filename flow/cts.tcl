@@ -1,0 +1,264 @@
+# Clock tree
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/scenes.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $tree_min_layer-$tree_max_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the macro clock pins and group them by the channel of their pair
+set core_clock [[$block findBTerm clk_core] getNet]
+set pairs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {u_sram_([ab])_(even|odd)_([012])\W} $name -> set bank slice]} {
+    set pair ${set}_$slice
+  } elseif {[regexp {u_sram_r([01])_(lo|hi)\W} $name -> buffer half]} {
+    set pair r$buffer
+  } else {
+    utl::error FLW 60 "macro $name belongs to no pair"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $core_clock} {
+      dict lappend pairs $pair $iterm
+    }
+  }
+}
+if {[llength [concat {*}[dict values $pairs]]] != 16} {
+  utl::error FLW 61 "found [llength [concat {*}[dict values $pairs]]] of the 16 macro clock pins on clk_core"
+}
+
+# Give each pair a branch buffer in its channel beside the clock pins
+# A macro clock pin loads 25 fF, as much as 50 register clock pins. The tree builder also puts bare macro pins on a tree of their own, well ahead of the registers, so each pair joins the register tree through its own buffer.
+set branch_buffers {}
+dict for {pair pins} $pairs {
+  set sum_x 0
+  set sum_y 0
+  set pin_names {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pin_names [$iterm getName]
+  }
+  set x [expr {$sum_x / double([llength $pins]) / $dbu}]
+  set y [expr {$sum_y / double([llength $pins]) / $dbu}]
+  dict set branch_buffers $pair [insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins $pin_names] \
+    -location [list $x $y] -buffer_name clkbuf_macro_$pair -net_name clknet_macro_$pair]
+}
+
+# Find the channel of the south middle pair and the band between the rows
+set even_box [[$block findInst u_banks.u_sram_b_even_1.u_macro] getBBox]
+set odd_box [[$block findInst u_banks.u_sram_b_odd_1.u_macro] getBBox]
+set north_box [[$block findInst u_banks.u_sram_a_even_1.u_macro] getBBox]
+set channel_x [expr {([$even_box xMax] + [$odd_box xMin]) / 2.0 / $dbu}]
+set band_y [expr {([$even_box yMax] + [$north_box yMin]) / 2.0 / $dbu}]
+set root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
+puts [format "Clock root at %.2f %.2f, trunk up to %.2f" $channel_x $root_y $band_y]
+
+# Put the root buffer at the south pin and the trunk buffer in the band
+set root [insert_buffer -net clk_core -buffer_cell $tree_root_cell -location [list $channel_x $root_y] \
+  -buffer_name clk_core_root -net_name clk_core_trunk]
+set band [insert_buffer -net [[[$root findITerm Y] getNet] getName] -buffer_cell $tree_root_cell \
+  -location [list $channel_x $band_y] -buffer_name clk_core_band -net_name clk_core_band]
+set trunk_net [[$root findITerm Y] getNet]
+set band_net [[$band findITerm Y] getNet]
+$trunk_net rename clk_core_trunk
+$band_net rename clk_core_band
+
+# Move each clock gate to the middle of its registers, so that its tree starts there
+set gated_nets {}
+foreach iterm [$band_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach load [$gated_net getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      lassign [$load getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  set x [expr {int($sum_x / $count)}]
+  set y [expr {int($sum_y / $count)}]
+  puts [format "Clock gate %s with %d registers moved to %.2f %.2f" [$inst getName] $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  $inst setLocation $x $y
+  lappend gated_nets [$gated_net getName]
+}
+detailed_placement
+
+# Add the router's own bounds on skew and slew, where it has them
+set tree_options {}
+set router_hook [file join [file dirname $flow_dir] tools pnr_cts.tcl]
+if {[file exists $router_hook]} {
+  source $router_hook
+}
+
+# Build the gated trees first, so that the main tree balances against them
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
+  -apply_ndr none {*}$tree_options
+clock_tree_synthesis -clk_nets [list clk_core_band pclk] -buf_list $tree_cells -root_buf [lindex $tree_cells end] \
+  -apply_ndr none {*}$tree_options
+report_cts
+
+# Walk a tree from its port, collecting its nets and sink pins
+proc walk_tree {net} {
+  set nets [list $net]
+  set sinks {}
+  set next [list $net]
+  while {[llength $next]} {
+    set current $next
+    set next {}
+    foreach each $current {
+      foreach iterm [$each getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set output NULL
+        if {[string match ICG* [$master getName]]} {
+          set output [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+          set output [[$inst findITerm Y] getNet]
+        }
+        if {$output ne "NULL"} {
+          lappend nets $output
+          lappend next $output
+        } else {
+          lappend sinks $iterm
+        }
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+# Read the latest rising arrival at a pin
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+# Find the mean register arrival and the macro target ahead of it
+estimate_parasitics -placement
+lassign [walk_tree $core_clock] clock_nets sinks
+set arrival_sum 0.0
+set register_count 0
+foreach iterm $sinks {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    set arrival_sum [expr {$arrival_sum + [pin_arrival $iterm]}]
+    incr register_count
+  }
+}
+set mean_arrival [expr {$arrival_sum / $register_count}]
+set macro_target [expr {$mean_arrival - $macro_clock_lead}]
+puts [format "Mean arrival at %d registers %.1f ps, macro target %.1f ps" $register_count $mean_arrival $macro_target]
+
+# Hang each macro branch higher up the tree while that brings its macros nearer the target
+# The builder balances a branch buffer like any sink, so its macros start level with the registers.
+foreach round {1 2 3} {
+  set moved 0
+  dict for {pair buffer} $branch_buffers {
+    set input [$buffer findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set upper_input [[$driver getInst] findITerm A]
+    set macro_arrival [pin_arrival [lindex [dict get $pairs $pair] 0]]
+    set expected [expr {$macro_arrival - [pin_arrival $input] + [pin_arrival $upper_input]}]
+    if {abs($expected - $macro_target) < abs($macro_arrival - $macro_target)} {
+      $input disconnect
+      $input connect [$upper_input getNet]
+      puts [format "Macro pair %s moved up to %s: %.1f ps, expected %.1f ps" $pair [[$upper_input getNet] getName] $macro_arrival $expected]
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {pair pins} $pairs {
+  foreach iterm $pins {
+    puts [format "Macro %s clock arrival %.1f ps, target %.1f ps" [[$iterm getInst] getName] [pin_arrival $iterm] $macro_target]
+  }
+}
+
+# Give the trunk and branches double spacing
+# The kit's width table goes from the minimum straight to five times it on M5 to M7, so the rule keeps the width.
+create_ndr -name $tree_rule -spacing [list $tree_min_layer:$tree_max_layer *2]
+lassign [walk_tree $core_clock] clock_nets sinks
+lassign [walk_tree [[$block findBTerm pclk] getNet]] apb_nets
+set ruled 0
+foreach net [concat $clock_nets $apb_nets] {
+  set branch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|CKINV|INV|ICG)} [$master getName]]} {
+        set branch 0
+        break
+      }
+    }
+  }
+  if {$branch} {
+    assign_ndr -ndr $tree_rule -net [$net getName]
+    incr ruled
+  }
+}
+puts "Double spacing on $ruled trunk and branch nets"
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+foreach mode $modes {
+  set_mode $mode
+  set ::PMON_MODE $mode
+  source $flow_dir/constraints.tcl
+}
+set_mode [lindex $modes 0]
+estimate_parasitics -placement
+report_clock_latency -clock clk_core -scenes func_ss
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup at the slow corner, then hold in both modes at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Report
+estimate_parasitics -placement
+report_clock_latency -clock clk_core -scenes func_ss
+foreach mode $modes {
+  foreach corner $corners {
+    set scene ${mode}_[string tolower $corner]
+    puts "Scene $scene"
+    report_checks -scenes $scene -path_delay max -group_path_count 1 -format end
+    report_checks -scenes $scene -path_delay min -group_path_count 1 -format end
+  }
+}
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+
+# Tie the new cells to the supplies and write the layout
+global_connect
+source $flow_dir/check_supply.tcl
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
