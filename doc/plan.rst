@@ -351,7 +351,8 @@ Clocks and resets
 pins included. The root buffer sits at the south pin in the channel of the
 B1 pair and drives a trunk up the channel to the middle of the band, with
 branches along the band and up and down the macro pin channels. The trunk
-and branches route on M5 to M7 at double width and spacing. The SRAM clock
+and branches route on M5 to M7 at double spacing (the kit's width table
+allows no width between the minimum and five times it). The SRAM clock
 pins hang on the register tree and are scheduled about 30 ps early, which
 helps hold at their inputs and setup on their reads within the 80 ps.
 ``pclk`` has a small tree in the north-east.
@@ -541,8 +542,10 @@ Power grid
 
 Cell rails run on M1 and M2. Straps on M5 and M6 cover the core and the
 macros and join the macros' M4 supply stripes. The main grid is on M8
-(horizontal) and M9 (vertical) at a 27 um pitch, with the block's supply
-pins on M9. Signals route on M1 to M7. Static IR drop must stay within 3% of
+(horizontal) and M9 (vertical) at a 13.5 um pitch, with the block's supply
+pins on M9. Because the grid generator does not stack vias from M6 straight
+to M8, M7 also carries straps (0.544 um wide at a 10.8 um pitch, about 7% of
+its tracks); signals keep the rest of M7. Signals route on M1 to M7. Static IR drop must stay within 3% of
 each rail at TT, with each SRAM counted at 1.2 mW (19.2 mW for the 16). The
 logic's power comes from the activity of the workload run, and the drop is
 set from the first layout and kept in the runs table.
@@ -710,3 +713,13 @@ and the register file after global placement.
 The ECO levels are ``pmon_eco1`` (the base with ECO 1) and ``pmon_eco2``
 (with both, the shipped ECO revision). Each has its own sign-off
 configuration with the same limits.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 580ddb9, after the first full pass through
+routing and GDS called for no RTL change. The outline is fixed with it: the
+die is 295.92 x 147.96 um and the core 291.60 x 145.80 um, which gives a
+starting utilization of 45.95% with every flop counted as its scan flop.
+A later RTL change needs a reason from a report, a review or a failing
+test.

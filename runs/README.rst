@@ -63,3 +63,12 @@ Each run has a short record beside this file.
      -
      -
      - 10,026
+   * - R06 clock tree, routing, GDS
+     - 580ddb9
+     - GDS
+     - +22.7
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 10,347
