@@ -44,10 +44,20 @@ modes = ["func"]
 reason = "outside pins, each taken through a two-stage synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "presetn"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are stages of a chain and carry shift data"
+scheme = "synchroniser"
+from = ["u_apb.core_request", "u_apb.core_reset_acknowledge", "u_regs.core_acknowledge", "u_regs.core_interrupt", "u_regs.core_reset_flag"]
+reason = "the four-phase handshake's request and acknowledge, the core reset flag and its acknowledge, and the core's interrupt line, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_address", "u_apb.core_write", "u_apb.core_write_data"]
+reason = "address, direction and write data are held stable while the request is up, and the core samples them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data"]
+to = ["u_apb.prdata"]
+reason = "the core holds its read data while the acknowledge is up, and the APB side takes it only after its synchronized acknowledge rises"
 
 # Inputs that no register reads
 [[allow]]
