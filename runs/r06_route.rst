@@ -72,3 +72,7 @@ without access points never triggered and is untested.
 
 The fakeram macros have no layout in the kit, so they stay empty cells in
 the GDS, as in the stock flow.
+
+``make check-scan SCAN_NETLIST=build/pnr/12_final.v`` shifts a distinct
+pattern through all 16 chains of the routed netlist in shift mode and
+passes on every chain, with no wrong bit at ``scan_out`` and no wrong flop.
