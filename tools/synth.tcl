@@ -92,7 +92,15 @@ if {[llength $clock_gates]} {
 
 # Synthesize
 file delete -force $out_dir/stages
-synthesize -effort high -stages $out_dir/stages
+# Build like an earlier synthesis where one is named
+# An ECO level takes the operator forms of the level it starts from, so that
+# unchanged arithmetic keeps the structure that the layout carries.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+    puts "synth: operators built like $::env(SYNTH_LIKE)"
+}
+synthesize -effort high -stages $out_dir/stages {*}$like
 
 # Write the netlist and constraints
 write_netlist $out_dir/$top.v
@@ -100,6 +108,7 @@ file copy -force [file dirname [info script]]/../constraints/pmon.sdc $out_dir/$
 
 # Report
 report_results > $out_dir/results.txt
+report_choices > $out_dir/choices.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/timing.txt
 report_wns > $out_dir/wns.txt

@@ -46,22 +46,25 @@ define run_synth
 	@SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(1)/run.json \
 	    tools/synth.tcl $(1) $(2) $(RTL_FILES) > $(1)/synth.log 2>&1 \
 	    || { tail -40 $(1)/synth.log; echo "synth: FAILED"; exit 1; }
-	@grep -E '^synth:|FLOW-04[0-2]|^Warning' $(1)/synth.log || true
+	@grep -E '^synth:|FLOW-04[0-2]|FLOW-063|^Warning' $(1)/synth.log || true
 endef
 
 # Source files of an RTL folder, packages first as in RTL_FILES
 rtl_files_in = $(sort $(wildcard $(1)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
 
-# Synthesize a patched copy of the RTL with the base's settings:
-# $(call run_eco_synth,DIR,RTL_DIR)
+# Synthesize a patched copy of the RTL with the base's settings, optionally
+# with the operators built like an earlier synthesis folder's:
+# $(call run_eco_synth,DIR,RTL_DIR[,LIKE_DIR])
+synth_choices = $(if $(1),$(1)/choices.txt)
+
 define run_eco_synth
 	@test -n "$(strip $(call rtl_files_in,$(2)))" || { echo "synth: no sources in $(2)"; exit 1; }
 	@mkdir -p $(1)
-	@echo "synth: patched sources in $(2), MULTIPLIER_COUNT=$(MULTIPLIER_COUNT), log in $(1)/synth.log"
-	@SYNTH_THREADS=$(SYNTH_THREADS) gatesyn --run-record $(1)/run.json \
+	@echo "synth: patched sources in $(2), MULTIPLIER_COUNT=$(MULTIPLIER_COUNT)$(if $(3), like $(3)), log in $(1)/synth.log"
+	@SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIKE=$(call synth_choices,$(3)) gatesyn --run-record $(1)/run.json \
 	    tools/synth.tcl $(1) $(MULTIPLIER_COUNT) $(call rtl_files_in,$(2)) > $(1)/synth.log 2>&1 \
 	    || { tail -40 $(1)/synth.log; echo "synth: FAILED"; exit 1; }
-	@grep -E '^synth:|FLOW-04[0-2]|^Warning' $(1)/synth.log || true
+	@grep -E '^synth:|FLOW-04[0-2]|FLOW-063|^Warning' $(1)/synth.log || true
 endef
 
 .PHONY: synth synth-sweep equivalence-synth equivalence-placed tools-present FORCE
