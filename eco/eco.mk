@@ -15,6 +15,13 @@ pmon_eco2_layout_netlist := $(ECO1_FINAL_NETLIST)
 pmon_eco2_alone_base_netlist := $(SYNTH_NETLIST)
 pmon_eco2_alone_layout_netlist := $(ECO_BASE_LAYOUT_NETLIST)
 
+# Synthesis that a level's operators are built like
+# The second ECO's free synthesis restructured the fit multiplier against the
+# netlist that the first ECO's layout carries, so it follows the first ECO's
+# synthesis. The equivalence check leaves the same registers undecided
+# either way.
+pmon_eco2_synth_like := $(ECO_DIR)/pmon_eco1/synth
+
 .PHONY: eco-synth eco-cone eco-cone-fails eco-cone-check-fails $(foreach level,$(ECO_LEVELS),eco-synth-$(level) eco-cone-$(level))
 
 eco-synth: $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/synth/pmon.v)
@@ -31,8 +38,8 @@ $(ECO_DIR)/$(1)/sources.hash: $(ECO_DIR)/$(1)/src/.eco_sources
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 # Synthesize the patched RTL with the base's settings
-$(ECO_DIR)/$(1)/synth/pmon.v: $(ECO_DIR)/$(1)/sources.hash tools/synth.tcl constraints/pmon.sdc
-	$$(call run_eco_synth,$(ECO_DIR)/$(1)/synth,$(ECO_DIR)/$(1)/src/rtl)
+$(ECO_DIR)/$(1)/synth/pmon.v: $(ECO_DIR)/$(1)/sources.hash tools/synth.tcl constraints/pmon.sdc $(if $($(1)_synth_like),$($(1)_synth_like)/pmon.v)
+	$$(call run_eco_synth,$(ECO_DIR)/$(1)/synth,$(ECO_DIR)/$(1)/src/rtl,$($(1)_synth_like))
 
 eco-synth-$(1): $(ECO_DIR)/$(1)/synth/pmon.v
 

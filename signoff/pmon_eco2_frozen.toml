@@ -13,6 +13,7 @@ except = [
   "_097953_",
   "_098475_",
   "_098476_",
+  "_099520_",
   "_099521_",
   "_105244_",
   "_105247_",
@@ -64,4 +65,4 @@ except = [
   "u_regs.events[5]$_SDFF_PP0_",
   "u_regs.status_saturation$_SDFFE_PP0P_",
 ]
-reason = "the 56 removed cells are the dead gates and buffers of the replaced fan-in cones, swept after the new cones took over their registers' data pins; the 2 added flops are the ECO's new registers, placed on existing clock leaves, which the clock tree item counts as added sinks"
+reason = "the 57 removed cells are the dead gates and buffers of the replaced fan-in cones, swept after the new cones took over their registers' data pins; the 2 added flops are the ECO's new registers, placed on existing clock leaves, which the clock tree item counts as added sinks"
