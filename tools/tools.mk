@@ -109,6 +109,16 @@ endef
 equivalence-synth: $(SYNTH_NETLIST)
 	$(call run_eqcheck,build/syn/eqcheck-synth,$(SYNTH_NETLIST))
 
+# Equivalence of an ECO level's final netlist with its patched RTL, guided by
+# the stages of the level's own synthesis
+ECO_EQUIVALENCE_LEVELS := pmon_eco1 pmon_eco2 pmon_eco2_alone
+.PHONY: $(foreach level,$(ECO_EQUIVALENCE_LEVELS),equivalence-eco-$(level))
+$(foreach level,$(ECO_EQUIVALENCE_LEVELS),equivalence-eco-$(level)): equivalence-eco-%:
+	@test -f build/eco/$*/final.v || { echo "eqcheck: no final netlist at build/eco/$*/final.v"; exit 1; }
+	@EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
+	    tools/eqcheck/run.sh build/eco/$*/eqcheck build/eco/$*/final.v build/eco/$*/synth/libraries.txt \
+	    build/eco/$*/synth/stages $(MULTIPLIER_COUNT) $(call rtl_files_in,build/eco/$*/src/rtl)
+
 equivalence-placed: $(SYNTH_LIBRARIES)
 	@test -f $(PLACED_NETLIST) || { echo "eqcheck: no placed netlist at $(PLACED_NETLIST)"; exit 1; }
 	$(call run_eqcheck,build/syn/eqcheck-placed,$(PLACED_NETLIST))
