@@ -266,7 +266,8 @@ written for each finding. Whether it passes is stated in the runs table.
      - Each script takes its start database as a parameter and the patches
        touch disjoint logic. ECO 2 alone on the base was routed and its
        equivalence checked.
-     - R10 and R11, level ``pmon_eco2_alone``
+     - R10 and R12, level ``pmon_eco2_alone`` (sign-off lock, equiv,
+       frozen, routing and rtl pass)
    * - ECO-3
      - An equivalence check against a synthesis of unpatched sources copies
        nothing and passes.
@@ -274,8 +275,8 @@ written for each finding. Whether it passes is stated in the runs table.
      - Each ECO level's design file names its patched copy, so the rtl check
        proves the edited netlist against the patched RTL. The cone script
        stops when no register's next state changed.
-     - sign-off rtl on each ECO level (R11), and ``make eco-cone-fails``,
-       which stops on the unpatched sources
+     - sign-off rtl on each ECO level (R11, R12), and ``make
+       eco-cone-fails``, which stops on the unpatched sources
    * - ECO-4
      - The core-reset interrupt could not be cleared during core reset.
      - serious
@@ -292,7 +293,7 @@ written for each finding. Whether it passes is stated in the runs table.
      - moderate
      - The script repairs on the placed edit, then routes, and repeats. Fill
        and GDS come last.
-     - sign-off routing of each ECO level (R11)
+     - sign-off routing of each ECO level (R12)
    * - ECO-7
      - A full refill breaks the frozen placement and the 1% goal.
      - moderate

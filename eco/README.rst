@@ -41,6 +41,15 @@ this folder applied on top, in the order below.
 The RTL hunks are the input of the layout ECO scripts. If you change one,
 take it through synthesis, the layout ECO and equivalence again.
 
+``pmon_eco2`` is synthesized like ``pmon_eco1``'s synthesis, so that the
+operators the two share are planned alike. A free synthesis of its sources
+restructured the fit's closing multiplier against the base's multiplier,
+which ``pmon_eco1``'s layout carries, and the sign-off equivalence check
+could not decide 39 of its registers. The synthesis built like
+``pmon_eco1``'s leaves the same 39 registers undecided, so the item is still
+open (R12). ``pmon_eco1`` and ``pmon_eco2_alone`` are synthesized freely from
+their sources, and their equivalence checks pass.
+
 Building a level
 ----------------
 

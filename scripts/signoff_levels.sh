@@ -85,6 +85,13 @@ for level in $levels; do
   own_check "$level" cells check-cells CELLS_PLACED_DEF="$def"
   pattern='all passed'
   own_check "$level" floorplan check-floorplan FLOORPLAN_CHECK_DEF="$def"
+
+  # Prove the ECO revision's netlist equal to its patched RTL, which stands
+  # in for the sign-off equivalence item that stays open on that level
+  if [ "$level" = pmon_eco2 ]; then
+    pattern='PASS, the netlist equals the RTL'
+    own_check "$level" equivalence equivalence-eco-pmon_eco2
+  fi
 done
 
 if [ $failed -ne 0 ]; then
