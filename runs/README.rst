@@ -126,3 +126,39 @@ Each run has a short record beside this file.
      - 0
      - 0
      - 10,273
+   * - R12 whole sign-off of the base (SIGNOFF PASS)
+     - e44822e
+     - sign-off
+     - +28.4
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 10,273
+   * - R12 whole sign-off of ECO 1 (SIGNOFF PASS)
+     - 5970ffb
+     - sign-off
+     - +28.4
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 10,274
+   * - R12 ECO 2 synthesized like ECO 1, layout remade
+     - 4dc78e7
+     - GDS
+     - +16.7 (flow)
+     - 0
+     - +10.7 (FF, flow)
+     - 0
+     - 0
+     -
+   * - R12 whole sign-off of ECO 2 (28 pass, equiv open)
+     - 4dc78e7 (layout)
+     - sign-off
+     - +28.4
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 10,276
