@@ -153,7 +153,7 @@ Each run has a short record beside this file.
      - 0
      - 0
      -
-   * - R12 whole sign-off of ECO 2 (28 pass, equiv open)
+   * - R12 whole sign-off of ECO 2 (SIGNOFF OPEN, 29 pass, equiv open)
      - 4dc78e7 (layout)
      - sign-off
      - +28.4

@@ -119,8 +119,12 @@ Setup and hold slack equal the base's (+28.4 ps at SS, +10.5 ps at FF),
 power is 84.3 mW, cell area 10,276 um^2 and ``eco_changed_cells`` 145.
 The mutant check passed with the base's survivors (R07), at the lines that
 the patches moved. The record row was removed, and a second whole run was
-started to compare the figures. Its result is not part of this record:
-it had not finished when the record was written.
+started to compare the figures (8 jobs, 65 minutes, commit ac51bee)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN pmon_eco2 (not signed off): 29 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Its IR drop is 1.03% (7.2 mV) on VDD, as the base's.
 
 ECO 2 alone
 -----------
