@@ -51,7 +51,7 @@ Three syntheses were tried:
      - high effort
      - 64,986
      - 39
-   * - like ECO 1's synthesis (``SYNTH_LIKE``), 220 of 223 operators
+   * - like ECO 1's synthesis, 220 of 223 operators
        following it
      - medium effort
      - 68,250
@@ -80,20 +80,17 @@ The undecided part of the check's miter is small (7,185 AND nodes). Given
 to the prover by hand with the check's own command and conflict limit of
 50,000, it had not ended after 53 minutes and was stopped.
 
-The own equivalence check (``tools/eqcheck/run.sh``, from the ECO 2
+The own equivalence check (from the ECO 2
 sources to ``build/eco/pmon_eco2/final.v``, now ``make equivalence-eco-pmon_eco2``)
-proved them equal in 30 minutes at 3 threads::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
-
-It compares in functional mode with ``scan_en`` held low, like the
+proved them equal in 30 minutes at 3 threads (log excerpt in
+``tools/logs``). It compares in functional mode with ``scan_en`` held low, like the
 sign-off check. With the base's synthesis stages as hints in place of
-ECO 2's, the same check ended without an answer ("INCONCLUSIVE (exit 2)").
+ECO 2's, the same check ended without an answer.
 That is a failed run, not a pass. This check stands in for the open item,
 and ``make signoff`` runs it on ``pmon_eco2``. Given ECO 1's final netlist,
 which lacks ECO 2, against the ECO 2 sources, the same check failed after
-30 minutes, though without a counterexample ("INCONCLUSIVE (exit 2):
-no-proof", which the script reports as "FAIL, no answer"). It has not been
+30 minutes, though without a counterexample (it reported no answer,
+which counts as a failure). It has not been
 seen to name the differing register.
 
 The ``rtl`` check, which compares the same netlist with the patched RTL,
