@@ -119,6 +119,20 @@ $(foreach level,$(ECO_EQUIVALENCE_LEVELS),equivalence-eco-$(level)): equivalence
 	    tools/eqcheck/run.sh build/eco/$*/eqcheck build/eco/$*/final.v build/eco/$*/synth/libraries.txt \
 	    build/eco/$*/synth/stages $(MULTIPLIER_COUNT) $(call rtl_files_in,build/eco/$*/src/rtl)
 
+# The same check must fail on a wrong netlist: ECO 1's final netlist, which
+# lacks ECO 2, against the ECO 2 sources and synthesis stages
+.PHONY: equivalence-eco-fails
+equivalence-eco-fails:
+	@test -f build/eco/pmon_eco1/final.v || { echo "eqcheck: no final netlist at build/eco/pmon_eco1/final.v"; exit 1; }
+	@echo "eqcheck: ECO 1's final netlist against the ECO 2 sources, which must fail"
+	@if EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
+	    tools/eqcheck/run.sh build/eco/wrong_netlist/eqcheck build/eco/pmon_eco1/final.v build/eco/pmon_eco2/synth/libraries.txt \
+	    build/eco/pmon_eco2/synth/stages $(MULTIPLIER_COUNT) $(call rtl_files_in,build/eco/pmon_eco2/src/rtl); then \
+	    echo "eqcheck: the wrong netlist passed"; exit 1; \
+	else \
+	    echo "eqcheck: the wrong netlist failed, as it must"; \
+	fi
+
 equivalence-placed: $(SYNTH_LIBRARIES)
 	@test -f $(PLACED_NETLIST) || { echo "eqcheck: no placed netlist at $(PLACED_NETLIST)"; exit 1; }
 	$(call run_eqcheck,build/syn/eqcheck-placed,$(PLACED_NETLIST))
