@@ -112,10 +112,14 @@ equivalence-synth: $(SYNTH_NETLIST)
 # Equivalence of an ECO level's final netlist with its patched RTL, guided by
 # the stages of the level's own synthesis
 ECO_EQUIVALENCE_LEVELS := pmon_eco1 pmon_eco2 pmon_eco2_alone
+# The checker's search depends on the thread count: the ECO 2 proof ended in
+# 30 minutes at 3 threads and stopped without an answer after an hour at 4,
+# so these targets pin 3
+ECO_EQCHECK_THREADS := 3
 .PHONY: $(foreach level,$(ECO_EQUIVALENCE_LEVELS),equivalence-eco-$(level))
 $(foreach level,$(ECO_EQUIVALENCE_LEVELS),equivalence-eco-$(level)): equivalence-eco-%:
 	@test -f build/eco/$*/final.v || { echo "eqcheck: no final netlist at build/eco/$*/final.v"; exit 1; }
-	@EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
+	@EQCHECK_THREADS=$(ECO_EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
 	    tools/eqcheck/run.sh build/eco/$*/eqcheck build/eco/$*/final.v build/eco/$*/synth/libraries.txt \
 	    build/eco/$*/synth/stages $(MULTIPLIER_COUNT) $(call rtl_files_in,build/eco/$*/src/rtl)
 
@@ -125,7 +129,7 @@ $(foreach level,$(ECO_EQUIVALENCE_LEVELS),equivalence-eco-$(level)): equivalence
 equivalence-eco-fails:
 	@test -f build/eco/pmon_eco1/final.v || { echo "eqcheck: no final netlist at build/eco/pmon_eco1/final.v"; exit 1; }
 	@echo "eqcheck: ECO 1's final netlist against the ECO 2 sources, which must fail"
-	@if EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
+	@if EQCHECK_THREADS=$(ECO_EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
 	    tools/eqcheck/run.sh build/eco/wrong_netlist/eqcheck build/eco/pmon_eco1/final.v build/eco/pmon_eco2/synth/libraries.txt \
 	    build/eco/pmon_eco2/synth/stages $(MULTIPLIER_COUNT) $(call rtl_files_in,build/eco/pmon_eco2/src/rtl); then \
 	    echo "eqcheck: the wrong netlist passed"; exit 1; \
