@@ -162,3 +162,32 @@ Each run has a short record beside this file.
      - 0
      - 0
      - 10,276
+   * - R13 ECO 2 like the base, one high-effort build (equiv only)
+     - 289e64b
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R13 ``make signoff`` from a clean checkout (base and ECO 1 PASS,
+       ECO 2 OPEN, own ECO 2 equivalence failed at 4 threads)
+     - 289e64b
+     - sign-off
+     - +28.4
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 10,273 / 10,274 / 10,276
+   * - R13 ``signoff run --release`` (base and ECO 1 PASS, ECO 2 FAIL on
+       equiv)
+     - 289e64b, 7a9b924
+     - sign-off
+     - +28.4
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 10,273 / 10,274 / 10,276
