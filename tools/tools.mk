@@ -124,18 +124,20 @@ $(foreach level,$(ECO_EQUIVALENCE_LEVELS),equivalence-eco-$(level)): equivalence
 	    build/eco/$*/synth/stages $(MULTIPLIER_COUNT) $(call rtl_files_in,build/eco/$*/src/rtl)
 
 # The same check must fail on a wrong netlist: ECO 1's final netlist, which
-# lacks ECO 2, against the ECO 2 sources and synthesis stages
+# lacks ECO 2, against the ECO 2 sources and synthesis stages. Only a found
+# difference (exit 1) counts; no answer or a check that could not run fails.
 .PHONY: equivalence-eco-fails
 equivalence-eco-fails:
 	@test -f build/eco/pmon_eco1/final.v || { echo "eqcheck: no final netlist at build/eco/pmon_eco1/final.v"; exit 1; }
 	@echo "eqcheck: ECO 1's final netlist against the ECO 2 sources, which must fail"
-	@if EQCHECK_THREADS=$(ECO_EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
+	@status=0; EQCHECK_THREADS=$(ECO_EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
 	    tools/eqcheck/run.sh build/eco/wrong_netlist/eqcheck build/eco/pmon_eco1/final.v build/eco/pmon_eco2/synth/libraries.txt \
-	    build/eco/pmon_eco2/synth/stages $(MULTIPLIER_COUNT) $(call rtl_files_in,build/eco/pmon_eco2/src/rtl); then \
-	    echo "eqcheck: the wrong netlist passed"; exit 1; \
-	else \
-	    echo "eqcheck: the wrong netlist failed, as it must"; \
-	fi
+	    build/eco/pmon_eco2/synth/stages $(MULTIPLIER_COUNT) $(call rtl_files_in,build/eco/pmon_eco2/src/rtl) || status=$$?; \
+	case $$status in \
+	    1) echo "eqcheck: the wrong netlist failed with a difference, as it must" ;; \
+	    0) echo "eqcheck: the wrong netlist passed"; exit 1 ;; \
+	    *) echo "eqcheck: the wrong netlist gave no verdict (exit $$status)"; exit 1 ;; \
+	esac
 
 equivalence-placed: $(SYNTH_LIBRARIES)
 	@test -f $(PLACED_NETLIST) || { echo "eqcheck: no placed netlist at $(PLACED_NETLIST)"; exit 1; }

@@ -103,4 +103,8 @@ case $status in
     2) echo "eqcheck: FAIL, no answer (see $work_dir/eqcheck.log)" ;;
     *) echo "eqcheck: FAIL, the check could not run (exit $status)" ;;
 esac
-exit $(( status == 0 ? 0 : 1 ))
+# Keep the verdict apart: 0 equal, 1 differs, 2 no answer, 3 could not run
+case $status in
+    0|1|2) exit $status ;;
+    *) exit 3 ;;
+esac
