@@ -139,6 +139,24 @@ equivalence-eco-fails:
 	    *) echo "eqcheck: the wrong netlist gave no verdict (exit $$status)"; exit 1 ;; \
 	esac
 
+# The same check on ECO 2's final netlist with the new STATUS flag's D pin
+# moved onto its own output (scripts/damage_netlist.py): only a found
+# difference (exit 1) passes
+ECO_DAMAGED_REGISTER := u_regs.status_saturation$$_SDFFE_PP0P_
+.PHONY: equivalence-eco-damaged-fails
+equivalence-eco-damaged-fails:
+	@test -f build/eco/pmon_eco2/final.v || { echo "eqcheck: no final netlist at build/eco/pmon_eco2/final.v"; exit 1; }
+	@mkdir -p build/eco/damaged_netlist
+	@python3 scripts/damage_netlist.py build/eco/pmon_eco2/final.v build/eco/damaged_netlist/final.v '$(ECO_DAMAGED_REGISTER)'
+	@status=0; EQCHECK_THREADS=$(ECO_EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
+	    tools/eqcheck/run.sh build/eco/damaged_netlist/eqcheck build/eco/damaged_netlist/final.v build/eco/pmon_eco2/synth/libraries.txt \
+	    build/eco/pmon_eco2/synth/stages $(MULTIPLIER_COUNT) $(call rtl_files_in,build/eco/pmon_eco2/src/rtl) || status=$$?; \
+	case $$status in \
+	    1) echo "eqcheck: the damaged netlist failed with a difference, as it must" ;; \
+	    0) echo "eqcheck: the damaged netlist passed"; exit 1 ;; \
+	    *) echo "eqcheck: the damaged netlist gave no verdict (exit $$status)"; exit 1 ;; \
+	esac
+
 equivalence-placed: $(SYNTH_LIBRARIES)
 	@test -f $(PLACED_NETLIST) || { echo "eqcheck: no placed netlist at $(PLACED_NETLIST)"; exit 1; }
 	$(call run_eqcheck,build/syn/eqcheck-placed,$(PLACED_NETLIST))
