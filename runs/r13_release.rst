@@ -150,10 +150,8 @@ utilization of 45.95% and an SLVT share of 13.3% on each.
 The run fails on two lines. ``pmon_eco2``'s sign-off is OPEN, as expected
 from its pending row. The own equivalence check on ``pmon_eco2`` did not
 prove the netlist this time. It ran at 4 threads, the count that the
-target then took by default, and stopped at its budget of 3,600 s::
-
-    [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; ...
-    eqcheck: FAIL, no answer (see .../eco/pmon_eco2/eqcheck/eqcheck.log)
+target then took by default, and stopped at its budget of 3,600 s with
+no answer (excerpt in ``tools/logs/equivalence-eco2-threads.txt``).
 
 The proof of R12 had run at 3 threads; its job file differs from this one
 only in that line. The check's result depends on the thread count, so the
@@ -180,12 +178,10 @@ committed.
 Own equivalence at 3 threads
 ----------------------------
 
-``make equivalence-eco-pmon_eco2 EQCHECK_THREADS=3`` then ran on the same
+``make equivalence-eco-pmon_eco2`` then ran at 3 threads on the same
 netlist (the working build, commit 7a9b924), with the job file of R12, and
-proved it equal to the patched RTL in 19 minutes::
-
-    [eqcheck] Verdict: EQUIVALENT (exit 0): ...
-    eqcheck: PASS, the netlist equals the RTL
+proved it equal to the patched RTL in 19 minutes (excerpt in
+``tools/logs/equivalence-eco2-threads.txt``).
 
 The ECO equivalence targets now pin 3 threads. ``make signoff`` has not been
 run again from a clean checkout since that change, so the release's
