@@ -191,3 +191,33 @@ Each run has a short record beside this file.
      - 0
      - 0
      - 10,273 / 10,274 / 10,276
+   * - R14 ``signoff run --only equiv`` on ``pmon_eco2``, the open row
+       tried again (the same 39 registers undecided)
+     - 0777bc9
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R14 own equivalence on bad netlists (damaged flag: difference
+       found; ECO 1's netlist: no answer, a listed miss)
+     - 26b7d9e
+     - equivalence
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R14 ``make signoff`` from a clean checkout (base and ECO 1 PASS,
+       ECO 2 OPEN, every own check PASS)
+     - 0777bc9
+     - sign-off
+     - +28.4
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 10,273 / 10,274 / 10,276

@@ -186,4 +186,4 @@ proved it equal to the patched RTL in 19 minutes (excerpt in
 The ECO equivalence targets now pin 3 threads. ``make signoff`` has not been
 run again from a clean checkout since that change, so the release's
 ``make signoff`` run stands as FAIL, on ``pmon_eco2``'s open item and on
-this check at 4 threads. ``make equivalence-eco-fails`` has not been run.
+this check at 4 threads. ``make equivalence-eco-fails`` was not run here (see R14).
