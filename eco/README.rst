@@ -46,8 +46,8 @@ operators the two share are planned alike. A free synthesis of its sources
 restructured the fit's closing multiplier against the base's multiplier,
 which ``pmon_eco1``'s layout carries, and the sign-off equivalence check
 could not decide 39 of its registers. The synthesis built like
-``pmon_eco1``'s leaves the same 39 registers undecided, so the item is still
-open (R12). ``pmon_eco1`` and ``pmon_eco2_alone`` are synthesized freely from
+``pmon_eco1``'s leaves the same 39 registers undecided, and so do two more
+syntheses and a retry, so the item is still open (R12, R13, R14). ``pmon_eco1`` and ``pmon_eco2_alone`` are synthesized freely from
 their sources, and their equivalence checks pass.
 
 Building a level
