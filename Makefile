@@ -217,10 +217,11 @@ eco-test: $(ECO_DIR)/pmon_eco1/src/.eco_sources $(ECO_DIR)/pmon_eco2/src/.eco_so
 	done
 
 # Sign-off: every level rebuilt from the sources to GDS with its views, the
-# sign-off command on each level, and the own checks on each final layout
+# sign-off command on each level, the own checks on each final layout, and
+# the own proofs of the ECO levels' reference netlists
 SIGNOFF_LEVELS ?= pmon pmon_eco1 pmon_eco2
 SIGNOFF_JOBS ?= 8
-signoff: final eco views
+signoff: final eco views $(ECO_DIR)/pmon_eco1/reference.v $(ECO_DIR)/pmon_eco2/reference.v
 	@for level in pmon_eco1 pmon_eco2; do \
 	    python3 scripts/eco_frozen.py --check --start $(LAYOUT_DIR)/12_final.def --final $(ECO_DIR)/$$level/final.def \
 	        --level $$level --out signoff/$${level}_frozen.toml || exit 1; \

@@ -41,14 +41,58 @@ this folder applied on top, in the order below.
 The RTL hunks are the input of the layout ECO scripts. If you change one,
 take it through synthesis, the layout ECO and equivalence again.
 
-``pmon_eco2`` is synthesized like ``pmon_eco1``'s synthesis, so that the
-operators the two share are planned alike. A free synthesis of its sources
-restructured the fit's closing multiplier against the base's multiplier,
-which ``pmon_eco1``'s layout carries, and the sign-off equivalence check
-could not decide 39 of its registers. The synthesis built like
-``pmon_eco1``'s leaves the same 39 registers undecided, and so do two more
-syntheses and a retry, so the item is still open (R12, R13, R14). ``pmon_eco1`` and ``pmon_eco2_alone`` are synthesized freely from
-their sources, and their equivalence checks pass.
+Each level's patched sources are synthesized with the base's settings.
+``pmon_eco2``'s synthesis is built like ``pmon_eco1``'s, as in release 1.0,
+so that its cones and layout stay those of that release. The patched
+synthesis is only the source of the changed registers' cones: the layout
+script and the reference netlist below take those cones from it, and
+nothing else.
+
+Reference netlists
+------------------
+
+The sign-off equivalence check compares a level's final netlist with
+``files.synth``. A free synthesis of the patched sources rebuilds logic that
+no ECO touches in another structure: four syntheses of the ECO 2 sources
+each built the fit's closing multiplier otherwise than the layout carries
+it, and the check left 39 of its registers undecided (R12 to R14). So each
+ECO level's ``files.synth`` is a reference netlist made as a netlist ECO
+flow makes it (``scripts/eco_reference.py``):
+
+1. The level's patched synthesis is compared, register by register, with
+   the reference of the level that the ECO starts from: the base's
+   synthesis for ``pmon_eco1`` and ``pmon_eco2_alone``, ``pmon_eco1``'s
+   reference for ``pmon_eco2`` (``scripts/eco_cone.py``). A register counts
+   as changed when it is new, or when a random pattern or the bounded proof
+   (one group per unit, halved up to four times) tells its next state from
+   the start's. One that the proof leaves undecided is not changed: it keeps
+   its start cone, and is written to the cone record's
+   ``undecided_registers``.
+2. The cone record (``cone.json``) holds that one register list. The layout
+   script reads it, and so does the reference build.
+3. The reference is the start level's reference with the full fan-in cones
+   of the changed and new registers copied from the patched synthesis, and
+   the gates that then drive nothing swept. Its copied gates are named
+   ``eco1_ref_*`` and ``eco2_ref_*``. The script reads the written netlist
+   back and stops unless every changed or new register holds the patched
+   cone and every other register the start cone, gate for gate, and unless
+   the outputs and the inputs of the macros and clock gates keep the start's
+   logic, equal to the patched synthesis's. It also stops when a register of
+   the cone record is missing from the start netlist, or a cone input has no
+   net to attach to (``make eco-reference-fails`` shows both stops).
+4. The project's own equivalence check proves each reference equal to its
+   patched RTL at 3 threads (``make equivalence-reference-pmon_eco1``,
+   ``-pmon_eco2``, ``-pmon_eco2_alone``), and then shows that each register
+   of ``listed.txt`` is in the proved netlist. The checker proves the
+   netlist with registers free, through the outputs and the macros' pins,
+   so a listed register is proved with the whole netlist, not on its own.
+   ``make signoff`` runs the proofs of ``pmon_eco1`` and ``pmon_eco2``.
+   ``make equivalence-reference-damaged-fails`` shows that the check finds
+   a difference when one copied gate of the ECO 2 cone is changed.
+
+The chain of proofs thus runs from the patched RTL to the reference (the
+own check) and from the reference to the final netlist (the sign-off's
+``equiv``).
 
 Building a level
 ----------------

@@ -6,26 +6,28 @@ ECO_BASE_LAYOUT_NETLIST := build/pnr/12_final.v
 ECO1_FINAL_NETLIST ?= $(ECO_DIR)/pmon_eco1/final.v
 
 # Netlists that each level is compared with
-# The second ECO starts from the first one's routed database, so its cone is
-# taken against the first one's synthesis and final netlist.
+# A level's patched synthesis is compared with the reference netlist of the
+# level that it starts from: the base's synthesis, or for the second ECO,
+# which starts from the first one's routed database, the first one's
+# reference. Its cone is taken against that level's final netlist.
 pmon_eco1_base_netlist := $(SYNTH_NETLIST)
 pmon_eco1_layout_netlist := $(ECO_BASE_LAYOUT_NETLIST)
-pmon_eco2_base_netlist := $(ECO_DIR)/pmon_eco1/synth/pmon.v
+pmon_eco2_base_netlist := $(ECO_DIR)/pmon_eco1/reference.v
 pmon_eco2_layout_netlist := $(ECO1_FINAL_NETLIST)
 pmon_eco2_alone_base_netlist := $(SYNTH_NETLIST)
 pmon_eco2_alone_layout_netlist := $(ECO_BASE_LAYOUT_NETLIST)
 
 # Synthesis that a level's operators are built like
-# The second ECO's free synthesis restructured the fit multiplier against the
-# netlist that the first ECO's layout carries, so it follows the first ECO's
-# synthesis. The equivalence check leaves the same registers undecided
-# either way.
+# The patched synthesis is only the source of the changed registers' cones.
+# The second ECO's is built like the first one's, as in release 1.0, so that
+# the cones and the layout stay those of that release.
 pmon_eco2_synth_like := $(ECO_DIR)/pmon_eco1/synth
 
-.PHONY: eco-synth eco-cone eco-cone-fails eco-cone-check-fails $(foreach level,$(ECO_LEVELS),eco-synth-$(level) eco-cone-$(level))
+.PHONY: eco-synth eco-cone eco-reference eco-cone-fails eco-cone-check-fails $(foreach level,$(ECO_LEVELS),eco-synth-$(level) eco-cone-$(level) eco-reference-$(level))
 
 eco-synth: $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/synth/pmon.v)
 eco-cone: $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/cone.json)
+eco-reference: $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/reference.v)
 
 define eco_level_rules
 
@@ -51,6 +53,17 @@ $(ECO_DIR)/$(1)/cone.json: scripts/eco_cone.py $(ECO_DIR)/$(1)/synth/pmon.v $($(
 	    status=$$$$?; cat $(ECO_DIR)/$(1)/cone.log; exit $$$$status
 
 eco-cone-$(1): $(ECO_DIR)/$(1)/cone.json
+
+# Build the reference netlist: the start level's reference with the cones of
+# the cone record's registers from the patched synthesis, dead gates swept;
+# the undecided registers go to listed.txt
+$(ECO_DIR)/$(1)/reference.v $(ECO_DIR)/$(1)/listed.txt &: scripts/eco_reference.py scripts/eco_cone.py $(ECO_DIR)/$(1)/cone.json $($(1)_base_netlist) $(ECO_DIR)/$(1)/synth/pmon.v
+	@python3 scripts/eco_reference.py --level $(1) --start $($(1)_base_netlist) \
+	    --patched $(ECO_DIR)/$(1)/synth/pmon.v --cone $(ECO_DIR)/$(1)/cone.json \
+	    --out $(ECO_DIR)/$(1)/reference.v --listed $(ECO_DIR)/$(1)/listed.txt > $(ECO_DIR)/$(1)/reference.log 2>&1; \
+	    status=$$$$?; grep -v '^eco_reference:   ' $(ECO_DIR)/$(1)/reference.log; exit $$$$status
+
+eco-reference-$(1): $(ECO_DIR)/$(1)/reference.v
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level_rules,$(level))))
 
@@ -80,6 +93,40 @@ eco-cone-check-fails: $(ECO_DIR)/pmon_eco1/cone.json
 	    if [ $$status -eq 0 ]; then echo "eco: the broken cone passed"; exit 1; fi; \
 	    grep -q 'differs from the patched netlist' $(ECO_DIR)/pmon_eco1/cone_broken.log || { echo "eco: failed for another reason"; exit 1; }; \
 	    echo "eco: the broken cone failed its check, as it must"
+
+# The reference builder must stop on a start netlist without a register of
+# the cone record, and on one in which a cone input has no net: each is made
+# from the base's synthesis for the first ECO, and only that stop passes
+ECO_REFERENCE_DAMAGED := $(ECO_DIR)/reference_damaged
+.PHONY: eco-reference-fails eco-reference-missing-register-fails eco-reference-no-net-fails
+eco-reference-fails: eco-reference-missing-register-fails eco-reference-no-net-fails
+
+# $(call reference_must_stop,NAME,EXPECTED MESSAGE)
+define reference_must_stop
+	@status=0; python3 scripts/eco_reference.py --level pmon_eco1 --start $(ECO_REFERENCE_DAMAGED)/$(1).v \
+	    --patched $(ECO_DIR)/pmon_eco1/synth/pmon.v --cone $(ECO_DIR)/pmon_eco1/cone.json \
+	    --out $(ECO_REFERENCE_DAMAGED)/$(1)_reference.v --listed $(ECO_REFERENCE_DAMAGED)/$(1)_listed.txt \
+	    > $(ECO_REFERENCE_DAMAGED)/$(1).log 2>&1 || status=$$?; \
+	grep 'FAIL' $(ECO_REFERENCE_DAMAGED)/$(1).log | tail -1; \
+	if [ $$status -eq 0 ]; then echo "eco: the reference was built from the damaged netlist"; exit 1; fi; \
+	grep -q '$(2)' $(ECO_REFERENCE_DAMAGED)/$(1).log || { echo "eco: stopped for another reason"; exit 1; }; \
+	echo "eco: the reference builder stopped on the damaged netlist, as it must"
+endef
+
+eco-reference-missing-register-fails: $(ECO_DIR)/pmon_eco1/reference.v
+	@echo "eco: reference from a start netlist without the first changed register, which must stop"
+	@mkdir -p $(ECO_REFERENCE_DAMAGED)
+	@register=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["changed_registers"][0])' $(ECO_DIR)/pmon_eco1/cone.json) \
+	    && python3 scripts/damage_netlist.py $(SYNTH_NETLIST) $(ECO_REFERENCE_DAMAGED)/missing_register.v "$$register" --remove
+	$(call reference_must_stop,missing_register,of the cone record is missing from the start netlist)
+
+eco-reference-no-net-fails: $(ECO_DIR)/pmon_eco1/reference.v
+	@echo "eco: reference from a start netlist in which a cone input register's output is open, which must stop"
+	@mkdir -p $(ECO_REFERENCE_DAMAGED)
+	@input=$$(sed -n 's|^eco_reference:   input \(.*/QN\)$$|\1|p' $(ECO_DIR)/pmon_eco1/reference.log | head -1); \
+	    test -n "$$input" || { echo "eco: no register input in $(ECO_DIR)/pmon_eco1/reference.log"; exit 1; }; \
+	    python3 scripts/damage_netlist.py $(SYNTH_NETLIST) $(ECO_REFERENCE_DAMAGED)/no_net.v "$${input%/QN}" --disconnect QN
+	$(call reference_must_stop,no_net,has no net to attach to in the start netlist)
 
 # Layout of each level: the ECO script edits the routed database below it
 pmon_eco1_start := $(LAYOUT_DIR)/12_final

@@ -2,6 +2,7 @@
 # ECO cone extraction
 
 import argparse
+import concurrent.futures
 import gzip
 import json
 import os
@@ -587,45 +588,58 @@ def cone_leaves(design, roots):
     return leaves
 
 
-def prove_pairs(pairs, spec, implementation, work_dir, seconds, splits):
+def prove_pairs(pairs, spec, implementation, work_dir, seconds, splits, groups=None, jobs=4):
     # Take out each output that the checker shows to differ, and prove the
     # rest. A group left undecided is split in halves a few times, since
-    # smaller groups of neighbouring registers prove faster. Return the
-    # pairs that differ and those still undecided.
+    # smaller groups of neighbouring registers prove faster. The pairs may
+    # come in groups of their own. The groups of a round run side by side,
+    # each checker run limited to its time and half a minute more. Return
+    # the pairs that differ and those still undecided.
     failed = []
     undecided = []
-    groups = [(list(pairs), 0)] if pairs else []
-    while groups:
-        group, depth = groups.pop()
+    if groups is None:
+        groups = [list(pairs)] if pairs else []
+    waiting = [(list(group), 0) for group in groups if group]
+
+    def run(index, group):
         spec_roots = [pair[0] for pair in group]
         implementation_roots = [pair[1] for pair in group]
-        inputs = cone_leaves(spec, spec_roots) | cone_leaves(implementation, implementation_roots)
-        spec_path = os.path.join(work_dir, "spec.blif")
-        implementation_path = os.path.join(work_dir, "implementation.blif")
-        write_blif(spec_path, spec, spec_roots, inputs)
-        write_blif(implementation_path, implementation, implementation_roots, inputs)
+        spec_path = os.path.join(work_dir, f"spec{index}.blif")
+        implementation_path = os.path.join(work_dir, f"implementation{index}.blif")
         try:
             result = subprocess.run(["yosys-abc", "-c", f"cec -T {seconds} {spec_path} {implementation_path}"],
-                                    capture_output=True, text=True, timeout=3 * seconds + 60)
-            output = result.stdout + result.stderr
+                                    capture_output=True, text=True, timeout=seconds + 30)
+            return result.stdout + result.stderr
         except subprocess.TimeoutExpired:
-            output = ""
-        if "Networks are equivalent" in output:
-            continue
-        shown = re.search(r"^Output out(\d+):", output, re.M)
-        if shown:
-            index = int(shown.group(1))
-            failed.append(group[index])
-            log(f"proof: {group[index][0]} differs")
-            rest = group[:index] + group[index + 1:]
-            if rest:
-                groups.append((rest, depth))
-        elif len(group) > 1 and depth < splits:
-            middle = len(group) // 2
-            log(f"proof: {len(group)} outputs undecided, split in two")
-            groups.extend([(group[:middle], depth + 1), (group[middle:], depth + 1)])
-        else:
-            undecided.extend(group)
+            return ""
+
+    while waiting:
+        current, waiting = waiting, []
+        for index, (group, depth) in enumerate(current):
+            spec_roots = [pair[0] for pair in group]
+            implementation_roots = [pair[1] for pair in group]
+            inputs = cone_leaves(spec, spec_roots) | cone_leaves(implementation, implementation_roots)
+            write_blif(os.path.join(work_dir, f"spec{index}.blif"), spec, spec_roots, inputs)
+            write_blif(os.path.join(work_dir, f"implementation{index}.blif"), implementation, implementation_roots, inputs)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+            outputs = list(pool.map(run, range(len(current)), [group for group, _ in current]))
+        for (group, depth), output in zip(current, outputs):
+            if "Networks are equivalent" in output:
+                continue
+            shown = re.search(r"^Output out(\d+):", output, re.M)
+            if shown:
+                index = int(shown.group(1))
+                failed.append(group[index])
+                log(f"proof: {group[index][0]} differs")
+                rest = group[:index] + group[index + 1:]
+                if rest:
+                    waiting.append((rest, depth))
+            elif len(group) > 1 and depth < splits:
+                middle = len(group) // 2
+                log(f"proof: {len(group)} outputs undecided, split in two")
+                waiting.extend([(group[:middle], depth + 1), (group[middle:], depth + 1)])
+            else:
+                undecided.extend(group)
     return failed, undecided
 
 
@@ -746,8 +760,11 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--proof-seconds", type=int, default=120)
-    parser.add_argument("--proof-splits", type=int, default=0,
+    parser.add_argument("--proof-seconds", type=int, default=60)
+    parser.add_argument("--net-proof-seconds", type=int, default=120,
+                        help="time for a group of layout nets taken by function")
+    parser.add_argument("--proof-jobs", type=int, default=4, help="checker runs side by side")
+    parser.add_argument("--proof-splits", type=int, default=3,
                         help="halvings of an undecided group of restructured registers")
     parser.add_argument("--check", metavar="CONE", help="only check a written cone against the netlists")
     arguments = parser.parse_args()
@@ -786,7 +803,9 @@ def main():
         log("check: PASS")
         return
 
-    # Compare the next state of every register
+    # Compare the next state of every register. A register counts as
+    # changed when it is new, or when a random pattern or the proof below
+    # tells its next state from the start's.
     changed = []
     new = []
     restructured = []
@@ -809,17 +828,29 @@ def main():
         f"{len(restructured)} restructured with the same next state under {arguments.patterns} random patterns")
 
     # Prove the restructured registers, since random patterns rarely hit a
-    # full address decode
+    # full address decode. Each unit's registers form a group of their own,
+    # so that a unit that the bounded proof cannot decide (a multiplier
+    # built in another structure) leaves the others decided.
     work_dir = tempfile.mkdtemp(prefix="eco_cone_")
-    pairs = [(patched.netlist.instances[name][1]["D"], base.netlist.instances[name][1]["D"]) for name in restructured]
-    failed, unproven = prove_pairs(pairs, patched, base, work_dir, arguments.proof_seconds, arguments.proof_splits)
+    units = {}
+    for name in restructured:
+        pair = (patched.netlist.instances[name][1]["D"], base.netlist.instances[name][1]["D"])
+        units.setdefault(name.rsplit(".", 1)[0] if "." in name else "", []).append(pair)
+    pairs = [pair for unit in sorted(units) for pair in units[unit]]
+    failed, unproven = prove_pairs(pairs, patched, base, work_dir, arguments.proof_seconds, arguments.proof_splits,
+                                   groups=[units[unit] for unit in sorted(units)], jobs=arguments.proof_jobs)
     failed = {net for net, _ in failed}
+    unproven_nets = {net for net, _ in unproven}
     proved_changed = [name for name in restructured if patched.netlist.instances[name][1]["D"] in failed]
-    log(f"proof: {len(restructured) - len(proved_changed) - len(unproven)} restructured registers proved equal, "
-        f"{len(proved_changed)} changed, {len(unproven)} undecided")
-    if unproven:
-        log(f"WARNING: {len(unproven)} restructured registers are equal under random patterns only, "
-            f"and rest on the equivalence check of the edited layout")
+    undecided_registers = [name for name in restructured if name not in proved_changed
+                           and patched.netlist.instances[name][1]["D"] in unproven_nets]
+    log(f"proof: {len(restructured) - len(proved_changed) - len(undecided_registers)} restructured registers "
+        f"proved equal, {len(proved_changed)} changed, {len(undecided_registers)} undecided, in {len(units)} units")
+    if undecided_registers:
+        log(f"{len(undecided_registers)} undecided registers are not counted as changed: they keep their start cone "
+            f"in the reference and the layout, and are listed for the own equivalence check of the reference")
+        for name in undecided_registers:
+            log(f"  undecided {name}")
     changed = sorted(changed + proved_changed)
     for name in changed:
         log(f"  changed {name}")
@@ -917,7 +948,8 @@ def main():
     while True:
         nets, net_keys, copied, register_pins, proof_pairs = walk(excluded)
         log(f"cone: {len(copied)} cells to copy, {len(proof_pairs)} nets taken from the layout by function")
-        failed, undecided = prove_pairs(proof_pairs, patched, layout, work_dir, arguments.proof_seconds, 3)
+        failed, undecided = prove_pairs(proof_pairs, patched, layout, work_dir, arguments.net_proof_seconds, 3,
+                                        jobs=arguments.proof_jobs)
         failed += undecided
         if not failed:
             log(f"proof: all {len(proof_pairs)} nets taken by function are equal to the layout's")
@@ -984,11 +1016,12 @@ def main():
         "patched_netlist": arguments.patched,
         "changed_registers": changed,
         "new_registers": new_registers,
+        "undecided_registers": undecided_registers,
         "cells": cell_list,
         "register_pins": register_pins,
         "nets": dict(sorted(nets.items())),
         "stats": {"cone_cells": len(cone_gates), "reused_cells": reused, "new_cells": len(cell_list),
-                  "unproven_registers": len(unproven)},
+                  "undecided_registers": len(undecided_registers)},
     }
     report_check(record, prefix, cells, layout, patched, layout_values, patched_values, stimulus)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)

@@ -48,6 +48,33 @@ level_files() {
   esac
 }
 
+# Prove each ECO level's reference netlist, and the ECO revision's final
+# netlist, equal to the patched RTL, one after another at 3 threads while
+# the sign-off runs go on
+proofs=()
+for level in $levels; do
+  case $level in
+    pmon_eco*) proofs+=("$level equivalence-reference equivalence-reference-$level") ;;
+  esac
+done
+for level in $levels; do
+  if [ "$level" = pmon_eco2 ]; then
+    proofs+=("$level equivalence equivalence-eco-pmon_eco2")
+  fi
+done
+(
+  for proof in "${proofs[@]}"; do
+    read -r level name target <<< "$proof"
+    mkdir -p "$out/$level"
+    if make --no-print-directory "$target" > "$out/$level/$name.log" 2>&1; then
+      echo 0 > "$out/$level/$name.status"
+    else
+      echo 1 > "$out/$level/$name.status"
+    fi
+  done
+) &
+proof_worker=$!
+
 # Run the sign-off command on one level after another, because two whole
 # runs side by side take about 30 GB and three ran out of memory
 own_only=${SIGNOFF_OWN_ONLY:-0}
@@ -86,11 +113,22 @@ for level in $levels; do
   pattern='all passed'
   own_check "$level" floorplan check-floorplan FLOORPLAN_CHECK_DEF="$def"
 
-  # Prove the ECO revision's netlist equal to its patched RTL, which stands
-  # in for the sign-off equivalence item that stays open on that level
-  if [ "$level" = pmon_eco2 ]; then
-    pattern='PASS, the netlist equals the RTL'
-    own_check "$level" equivalence equivalence-eco-pmon_eco2
+done
+
+# Report the proofs: a reference's proof passes only with its listed
+# registers shown in the proved netlist
+wait "$proof_worker"
+for proof in "${proofs[@]}"; do
+  read -r level name target <<< "$proof"
+  log=$out/$level/$name.log
+  case $name in
+    equivalence-reference) pattern='^eqcheck: all [0-9]+ listed registers proved' ;;
+    *) pattern='PASS, the netlist equals the RTL' ;;
+  esac
+  if [ "$(cat "$out/$level/$name.status" 2>/dev/null)" = 0 ] && grep -Eq "$pattern" "$log"; then
+    report "$level" "$name" PASS "$(grep -E "$pattern" "$log" | tail -1)"
+  else
+    report "$level" "$name" FAIL "log in $log"
   fi
 done
 

@@ -5,7 +5,9 @@ design = "build/eco/pmon_eco2/design.json"
 patience = 2
 
 [files]
-synth = "build/eco/pmon_eco2/synth/pmon.v"
+# The reference netlist: the start level's netlist with the changed registers'
+# cones from the patched synthesis (ECO notes, section "Reference netlists")
+synth = "build/eco/pmon_eco2/reference.v"
 def = "build/eco/pmon_eco2/final.def"
 gds = "build/eco/pmon_eco2/final.gds"
 

@@ -5,7 +5,9 @@ design = "build/eco/pmon_eco2_alone/design.json"
 patience = 2
 
 [files]
-synth = "build/eco/pmon_eco2_alone/synth/pmon.v"
+# The reference netlist: the start level's netlist with the changed registers'
+# cones from the patched synthesis (ECO notes, section "Reference netlists")
+synth = "build/eco/pmon_eco2_alone/reference.v"
 def = "build/eco/pmon_eco2_alone/final.def"
 gds = "build/eco/pmon_eco2_alone/final.gds"
 
