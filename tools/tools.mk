@@ -157,6 +157,37 @@ equivalence-eco-damaged-fails:
 	    *) echo "eqcheck: the damaged netlist gave no verdict (exit $$status)"; exit 1 ;; \
 	esac
 
+# Equivalence of an ECO level's reference netlist with its patched RTL, at
+# the pinned thread count. The registers that the reference build lists as
+# undecided must then be in the proved netlist (tools/eqcheck/listed.py).
+.PHONY: $(foreach level,$(ECO_EQUIVALENCE_LEVELS),equivalence-reference-$(level))
+$(foreach level,$(ECO_EQUIVALENCE_LEVELS),equivalence-reference-$(level)): equivalence-reference-%: build/eco/%/reference.v
+	@EQCHECK_THREADS=$(ECO_EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
+	    tools/eqcheck/run.sh build/eco/$*/eqcheck-reference build/eco/$*/reference.v build/eco/$*/synth/libraries.txt \
+	    build/eco/$*/synth/stages $(MULTIPLIER_COUNT) $(call rtl_files_in,build/eco/$*/src/rtl)
+	@python3 tools/eqcheck/listed.py build/eco/$*/eqcheck-reference build/eco/$*/listed.txt
+
+# The same check on ECO 2's reference with the gate that drives the new
+# STATUS flag's D pin made an OAI21 in place of an AOI21: only a found
+# difference (exit 1) passes, and the listed registers must then not count
+# as proved
+.PHONY: equivalence-reference-damaged-fails
+equivalence-reference-damaged-fails: build/eco/pmon_eco2/reference.v
+	@mkdir -p build/eco/damaged_reference
+	@python3 scripts/damage_netlist.py build/eco/pmon_eco2/reference.v build/eco/damaged_reference/reference.v \
+	    '$(ECO_DAMAGED_REGISTER)' --swap-driver AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+	@status=0; EQCHECK_THREADS=$(ECO_EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
+	    tools/eqcheck/run.sh build/eco/damaged_reference/eqcheck build/eco/damaged_reference/reference.v build/eco/pmon_eco2/synth/libraries.txt \
+	    build/eco/pmon_eco2/synth/stages $(MULTIPLIER_COUNT) $(call rtl_files_in,build/eco/pmon_eco2/src/rtl) || status=$$?; \
+	case $$status in \
+	    1) echo "eqcheck: the damaged reference failed with a difference, as it must" ;; \
+	    0) echo "eqcheck: the damaged reference passed"; exit 1 ;; \
+	    *) echo "eqcheck: the damaged reference gave no verdict (exit $$status)"; exit 1 ;; \
+	esac
+	@if python3 tools/eqcheck/listed.py build/eco/damaged_reference/eqcheck build/eco/pmon_eco2/listed.txt; then \
+	    echo "eqcheck: the listed registers counted as proved on a failed job"; exit 1; \
+	fi; echo "eqcheck: the listed registers are not counted as proved on the failed job, as they must not be"
+
 equivalence-placed: $(SYNTH_LIBRARIES)
 	@test -f $(PLACED_NETLIST) || { echo "eqcheck: no placed netlist at $(PLACED_NETLIST)"; exit 1; }
 	$(call run_eqcheck,build/syn/eqcheck-placed,$(PLACED_NETLIST))
