@@ -29,7 +29,7 @@ pmon_eco1,max_delays_ns,31.818
 pmon_eco1,period_ns,0.909
 pmon_eco1,power_mw,84.3053
 pmon_eco1,setup_slack_ns,0.028393
-pmon_eco1,synth_cells,64059
+pmon_eco1,synth_cells,64865
 pmon_eco1,timed_endpoints,44354
 pmon_eco1,wire_length_um,502196
 pmon_eco2,bench_latency_cycles,5249
@@ -46,6 +46,6 @@ pmon_eco2,max_delays_ns,31.818
 pmon_eco2,period_ns,0.909
 pmon_eco2,power_mw,84.3107
 pmon_eco2,setup_slack_ns,0.028393
-pmon_eco2,synth_cells,68506
+pmon_eco2,synth_cells,64914
 pmon_eco2,timed_endpoints,44362
 pmon_eco2,wire_length_um,502865
