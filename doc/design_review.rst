@@ -7,7 +7,8 @@ only faults with a failing case were kept. These are the DR findings. A
 second review checked the revised plan against the requirements by reading
 alone, and its findings are SR-1 to SR-6. The first full pass through
 layout was reviewed in the same way (FP-1 to FP-8), and so was the ECO plan
-(ECO-1 to ECO-9).
+(ECO-1 to ECO-9). Release 1.0 was reviewed by reading what it holds
+(REL-1 to REL-8).
 
 The fixes below are in *Manitou-PMON specification* or in the interface,
 arithmetic and units documents. The last column names the test or run
@@ -316,3 +317,63 @@ written for each finding. Whether it passes is stated in the runs table.
        denominator, which covers a zero sum of weights.
      - cases ``notch_one`` and ``notch_all`` in run ``notch``, and two-beat
        frames in run ``malformed``
+   * - REL-1
+     - The ECO revision's ``files.synth`` was a free resynthesis of its
+       sources, which rebuilt the fit's closing multiplier in another
+       structure than the layout's, and ``equiv`` left 39 of its registers
+       undecided.
+     - serious
+     - Each ECO level's ``files.synth`` is a reference netlist: the start
+       level's reference with the changed registers' cones from the patched
+       synthesis, dead gates swept (ECO notes, "Reference netlists").
+     - ``equiv`` on ``pmon_eco1`` and ``pmon_eco2`` (R15), and the own
+       proofs ``make equivalence-reference-pmon_eco1``, ``-pmon_eco2`` and
+       ``-pmon_eco2_alone``
+   * - REL-2
+     - 1,394 of the 2,235 hold buffers end at SRAM inputs, some repaired far
+       past need (``wd_in[51]`` at +87.8 ps at FF), cause not traced.
+     - moderate
+     - Left open for a later power and area job (macro clock schedule,
+       repair margin at global route against the extracted figure).
+     - open; figures from R08
+   * - REL-3
+     - No record showed which paths set the setup and hold slack.
+     - moderate
+     - Short path excerpts from the release runs, with clock latencies.
+     - R15, "Worst paths" (``scripts/worst_paths.py``)
+   * - REL-4
+     - The own equivalence check gives no answer on ECO 1's netlist against
+       the ECO 2 sources.
+     - minor
+     - Kept as a listed miss: the reference method does not touch that
+       target.
+     - ``make equivalence-eco-fails`` (fails, R14); not run again
+   * - REL-5
+     - The released grid carries full-length power straps on M7, against
+       signals on M1 to M7 and power on M8 and M9.
+     - serious
+     - Two further grid attempts, with M8 reaching M5 by via stacks.
+     - open: the grid attempts of the next job
+   * - REL-6
+     - R09's 1.59 um M6 landings break M6.W.2 and V7.M7.EN.1.
+     - moderate
+     - Stacks limited in rows, so that a landing is at most 0.64 um.
+     - open: DRC on the next job's grid attempts
+   * - REL-7
+     - Comparing ECO 1's reference with the ECO 2 synthesis meets the same
+       undecided multiplier.
+     - moderate
+     - One comparison a level gives one register list to the reference and
+       the layout script; an undecided register keeps its start cone, is
+       listed, and is proved by the own check of the reference, which gates
+       ``make signoff``.
+     - the 49 listed ``pmon_eco2`` registers in the proof's log
+       (``tools/logs/equivalence-reference.txt``, R15)
+   * - REL-8
+     - The configurations and the plan named the free synthesis as
+       ``equiv``'s reference.
+     - moderate
+     - ``files.synth`` of each ECO level names its reference netlist, and
+       the ECO notes and the plan say so.
+     - ``signoff/pmon_eco1.toml``, ``pmon_eco2.toml``,
+       ``pmon_eco2_alone.toml``; ``equiv`` in R15

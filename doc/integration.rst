@@ -388,6 +388,11 @@ registers, which the port delays refer to, is the same within 0.1 ps:
      - 38.1 / 30.2 / 26.0 ps
      - 38.1 / 30.2 / 26.0 ps
 
+The five worst setup paths at SS and hold paths at FF in ``func``, for
+``pmon`` and ``pmon_eco2``, each with its start and end point, slack and
+launch and capture clock latency, are in run record R15 (section "Worst
+paths"), taken from the release runs by ``scripts/worst_paths.py``.
+
 What you must provide
 ---------------------
 

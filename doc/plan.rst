@@ -771,6 +771,18 @@ The ECO levels are ``pmon_eco1`` (the base with ECO 1) and ``pmon_eco2``
 (with both, the shipped ECO revision). Each has its own sign-off
 configuration with the same limits.
 
+Each level's equivalence item compares its final netlist with the level's
+reference netlist, not with a free synthesis of its patched sources, which
+would rebuild logic that no ECO touches in another structure. The reference
+is the reference of the level that the ECO starts from (the base's
+synthesis, or ``pmon_eco1``'s reference for ``pmon_eco2``), with the full
+fan-in cones of the changed and new registers from the patched synthesis,
+the same register list that the layout script uses, and the dead gates
+swept. A register that the bounded comparison of the two leaves undecided
+keeps its start cone and is listed, and the project's own equivalence check
+proves each reference equal to its patched RTL, listed registers included.
+The ECO notes, section "Reference netlists", give the steps.
+
 RTL freeze
 ----------
 
