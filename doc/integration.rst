@@ -372,8 +372,9 @@ you must never mix the views of the two revisions.
 
 The views of ``pmon_eco2`` pass the same pin check as the base's. The
 ``PIN`` sections of the two LEF files were compared with ``diff`` and are
-equal, so only the obstructions differ (R12). The mean clock arrival at the
-registers, which the port delays refer to, is the same within 0.1 ps:
+equal, so only the obstructions differ (R12, and again on the views of R15). The mean clock arrival at the
+registers, which the port delays refer to, is the same within 0.1 ps (views
+of the clean-checkout ``make signoff`` of R15):
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +387,7 @@ registers, which the port delays refer to, is the same within 0.1 ps:
      - 226.6 / 175.0 / 148.1 ps
    * - ``pclk``, SS / TT / FF
      - 38.1 / 30.2 / 26.0 ps
-     - 38.1 / 30.2 / 26.0 ps
+     - 38.2 / 30.2 / 26.0 ps
 
 The five worst setup paths at SS and hold paths at FF in ``func``, for
 ``pmon`` and ``pmon_eco2``, each with its start and end point, slack and
