@@ -221,3 +221,24 @@ Each run has a short record beside this file.
      - 0
      - 0
      - 10,273 / 10,274 / 10,276
+   * - R15 reference netlists for the ECO levels; ``equiv`` of
+       ``pmon_eco1``, ``pmon_eco2`` and ``pmon_eco2_alone`` PASS, own proofs
+       of the references PASS (49 listed registers on ECO 2)
+     - 60bc182
+     - equivalence
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R15 ``make signoff`` from a clean checkout (base, ECO 1 and ECO 2
+       PASS, every own check PASS) and ``signoff run --release`` (all PASS)
+     - 79314aa
+     - sign-off
+     - +28.4
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 10,273 / 10,274 / 10,276

@@ -45,7 +45,7 @@ pmon_eco2,latency_over_sweep_cycles,129
 pmon_eco2,max_delays_ns,31.818
 pmon_eco2,period_ns,0.909
 pmon_eco2,power_mw,84.3107
-pmon_eco2,setup_slack_ns,0.028393
+pmon_eco2,setup_slack_ns,0.028392
 pmon_eco2,synth_cells,64914
 pmon_eco2,timed_endpoints,44362
-pmon_eco2,wire_length_um,502865
+pmon_eco2,wire_length_um,502846
