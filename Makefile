@@ -19,7 +19,7 @@ STAGES := 1_floorplan 2_taps 3_grid 4_scan 5_global_place 6_stitch 7_place
 2_taps_script := taps
 2_taps_inputs := $(LAYOUT_DIR)/1_floorplan.odb
 3_grid_script := pdn
-3_grid_inputs := flow/check_supply.tcl $(LAYOUT_DIR)/2_taps.odb
+3_grid_inputs := flow/check_supply.tcl flow/check_grid.tcl $(LAYOUT_DIR)/2_taps.odb
 4_scan_script := scan_swap
 4_scan_inputs := flow/check_supply.tcl $(LAYOUT_DIR)/3_grid.odb
 5_global_place_script := global_place
@@ -29,7 +29,7 @@ STAGES := 1_floorplan 2_taps 3_grid 4_scan 5_global_place 6_stitch 7_place
 7_place_script := place
 7_place_inputs := flow/constraints.tcl flow/check_timing.tcl flow/check_supply.tcl $(SDC) $(LAYOUT_DIR)/6_stitch.odb
 
-.PHONY: floorplan global_place place check-floorplan check-floorplan-fails picture clean-layout FORCE
+.PHONY: floorplan global_place place check-floorplan check-floorplan-fails check-grid-fails picture clean-layout FORCE
 
 floorplan: $(LAYOUT_DIR)/4_scan.odb
 global_place: $(LAYOUT_DIR)/6_stitch.odb
@@ -76,6 +76,26 @@ check-floorplan-fails: $(LAYOUT_DIR)/7_place.odb
 	    if [ $$status -eq 0 ]; then echo "check: the broken copy passed"; exit 1; fi; \
 	    grep -q '^macro_legal_faults .* FAIL$$' $(LAYOUT_DIR)/broken.log || { echo "check: failed for another reason"; exit 1; }; \
 	    echo "check: the broken copy failed, as it must"
+
+# The floorplan check and the grid check must both fail on a copy with one supply strap on M7
+# across the core, as the grid of release 1.1 had
+check-grid-fails: SHELL := /bin/bash
+check-grid-fails: $(LAYOUT_DIR)/7_place.odb
+	@echo "check: grid and floorplan checks on a copy with a VDD strap on M7, which must fail"
+	@IN=$(LAYOUT_DIR)/7_place.def OUT=$(LAYOUT_DIR)/grid_damaged.def \
+	    openroad -no_splash -exit scripts/damage_grid.tcl > $(LAYOUT_DIR)/grid_damaged.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/grid_damaged.log; exit 1; }
+	@grep '^damaged:' $(LAYOUT_DIR)/grid_damaged.log
+	@GRID_DEF=$(LAYOUT_DIR)/grid_damaged.def openroad -no_splash -exit scripts/check_grid.tcl > $(LAYOUT_DIR)/grid_damaged_grid.log 2>&1; \
+	    status=$$?; grep 'FAIL' $(LAYOUT_DIR)/grid_damaged_grid.log; \
+	    if [ $$status -eq 0 ]; then echo "check: the grid check passed the damaged copy"; exit 1; fi; \
+	    grep -q '^grid: VDD M7 longest shape .* FAIL$$' $(LAYOUT_DIR)/grid_damaged_grid.log || { echo "check: the grid check failed for another reason"; exit 1; }
+	@DEF=$(LAYOUT_DIR)/grid_damaged.def SYNTH_FIGURES=$(SYNTH_FIGURES) \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/grid_damaged_floorplan.log 2>&1; \
+	    status=$$?; grep -E 'FAIL' $(LAYOUT_DIR)/grid_damaged_floorplan.log; \
+	    if [ $$status -eq 0 ]; then echo "check: the floorplan check passed the damaged copy"; exit 1; fi; \
+	    grep -q '^power_on_m7 .* FAIL$$' $(LAYOUT_DIR)/grid_damaged_floorplan.log || { echo "check: the floorplan check failed for another reason"; exit 1; }; \
+	    echo "check: both checks failed on the damaged copy, as they must"
 
 # Picture of the placed layout
 picture: doc/layout.png
@@ -139,7 +159,7 @@ early-check: $(LAYOUT_DIR)/7_place.odb
 	@signoff run signoff/pmon.toml --early $(LAYOUT_DIR)/7_place.def -j 6
 
 # Everything that CI runs
-check: tools-present model-test generated-check unit-test bench-signoff place equivalence-placed early-check check-floorplan check-floorplan-fails
+check: tools-present model-test generated-check unit-test bench-signoff place equivalence-placed early-check check-floorplan check-floorplan-fails check-grid-fails
 	@echo "check: all passed"
 
 # Clock tree, routing and the final layout

@@ -540,15 +540,83 @@ pins, of which 108 are on the west edge.
 Power grid
 ----------
 
-Cell rails run on M1 and M2. Straps on M5 and M6 cover the core and the
-macros and join the macros' M4 supply stripes. The main grid is on M8
-(horizontal) and M9 (vertical) at a 13.5 um pitch, with the block's supply
-pins on M9. Because the grid generator does not stack vias from M6 straight
-to M8, M7 also carries straps (0.544 um wide at a 10.8 um pitch, about 7% of
-its tracks); signals keep the rest of M7. Signals route on M1 to M7. Static IR drop must stay within 3% of
-each rail at TT, with each SRAM counted at 1.2 mW (19.2 mW for the 16). The
-logic's power comes from the activity of the workload run, and the drop is
-set from the first layout and kept in the runs table.
+Cell rails run on M1 and M2. Vertical straps on M5 (0.216 um at a 10.8 um
+pitch for each net) cover the core and the macros and join the macros' M4
+supply stripes. The main grid is on M8 (horizontal) and M9 (vertical), 1.6 um
+wide at a 13.5 um pitch, with the block's supply pins on M9. Signals route on
+M1 to M7, and no strap runs on M6 or M7: M6 and M8 both run horizontally, so
+the M5 straps reach the M8 straps by via stacks where straps of the same net
+cross, and M6 and M7 carry only the stacks' landings. Each stack has five
+rows and three columns of cuts at a 0.078 um pitch (the V6 spacing of the
+kit's deck), so its M6 and M7 landings are about 0.2 x 0.37 um, within the
+0.64 um wrong-way width of M6 (M6.W.2). The grid script stops if a supply
+shape on M6 or M7 is longer than 0.64 um, and the floorplan check judges the
+same on the placed layout.
+
+Static IR drop must stay within 3% of each rail at TT (21 mV of 0.7 V), with
+each SRAM counted at 1.2 mW (19.2 mW for the 16). The logic's power comes
+from the activity of the workload run, and the drop is set from the first
+layout and kept in the runs table.
+
+The widths and pitches come from this sum for one rail, at the block's
+average current density: 84.3 mW at 0.7 V over the 42,515 um2 core is
+120 mA, or 2.8 uA/um2. Resistances are the kit's extraction values at the
+layers' minimum widths (M1 70, M2 46, M5 19.3, M8 8.4 ohm/um; V2 and V3 17.2,
+V4 and V5 11.8, V6 and V7 8.2 ohm a cut), scaled to the strap widths. A
+strap fed from both ends, loaded evenly with i per um over a length L,
+drops r i L^2 / 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Current
+     - Resistance
+     - Drop
+   * - M9 straps (the block pins, the feed)
+     -
+     -
+     - 0
+   * - M8 strap, 13.5 um between M9 straps
+     - 38 uA/um (a 13.5 um band)
+     - 0.21 ohm/um (1.6 um wide)
+     - 0.18 mV
+   * - M5 to M8 stack, 15 cuts each on V5, V6 and V7
+     - 411 uA (10.8 x 13.5 um)
+     - 1.9 ohm
+     - 0.77 mV
+   * - M5 strap, 13.5 um between stacks
+     - 30 uA/um (a 10.8 um band)
+     - 2.1 ohm/um (0.216 um wide)
+     - 1.49 mV
+   * - M2 to M5 stack (6 cuts on V2, 4 on V3, one bar on V4)
+     - 16 uA (10.8 x 0.54 um)
+     - about 10 ohm
+     - 0.16 mV
+   * - M1 and M2 rails, 10.8 um between stacks
+     - 1.5 uA/um (0.54 um of rows)
+     - 28 ohm/um (both in parallel)
+     - 0.62 mV
+   * - Sum
+     -
+     -
+     - 3.2 mV, 0.46%
+
+Where the placement is three times as dense as the average, as over the
+solver, the sum is 9.7 mV (1.4%), within the 21 mV. Doubling the M8 pitch to
+27 um raises it to about 25 mV there (the M5 term goes with the square of the
+length it feeds over, and the stack current doubles), so the M8 pitch stays at
+13.5 um. The M8 width matters little to the drop; at 1.6 um it matches M9,
+and the M8 to M9 crossings hold full via arrays. Each SRAM's 1.2 mW enters
+through its M4 stripes and the M5 straps that cross them, which the sum does
+not cover; sign-off's analysis gives that drop.
+
+The first form of this grid had M5 straps of 0.12 um at 5.4 um, with single
+columns of cuts and twice the landings. It met the drop (2.33% at an SRAM)
+and the deck, but global routing ended with one or two tracks of overflow on
+M6 at landing rows, for landings 0.52, 0.37 and 0.21 um tall (R16). Twice as
+wide M5 straps at twice the pitch keep the M5 conductance and halve the
+landings, and routed without overflow (R17).
 
 Timing budget
 -------------

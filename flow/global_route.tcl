@@ -7,7 +7,9 @@ source $flow_dir/scenes.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $tree_min_layer-$tree_max_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
 
-# Route on the gcell grid
+# Route on the gcell grid; the router writes a congestion report only when it finds congestion, so
+# remove those of an earlier run first
+file delete -force $::env(OUT).congestion.rpt $::env(OUT).congestion_repaired.rpt
 global_route -congestion_report_file $::env(OUT).congestion.rpt -verbose
 
 # Time the routes

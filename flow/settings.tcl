@@ -34,24 +34,25 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # Power grid
-# Keep the M7 to M9 straps this close: at a 27 um pitch the static drop near the solver was 9% of the supply, at these pitches under 1%.
+# M5 straps reach the M8 straps by via stacks at each crossing of the same net, with M6 and M7 only as
+# the stacks' landings; no strap runs on M6 or M7. The sum of the static drop is in the plan's "Power grid".
+# M5 straps of 0.216 um at 10.8 um give each stack three columns of cuts and half the landings of
+# 0.12 um straps at 5.4 um, whose landings left M6 overflow at global routing (R16, R17).
 set rail_width 0.018
-set m5_width 0.12
-set m5_pitch 5.4
+set m5_width 0.216
+set m5_pitch 10.8
 set m5_offset 0.3
-set m6_width 0.288
-set m6_pitch 5.4
-set m6_offset 0.513
-set m7_width 0.544
-set m7_pitch 10.8
-set m7_offset 2.7
 set m8_width 1.6
 set m8_pitch 13.5
 set m8_offset 3.0
 set m9_width 1.6
 set m9_pitch 13.5
 set m9_offset 3.0
-set m6_m7_cut_pitch 0.078
+# Cut pitch of the stack, for the 45 nm V6 spacing of the kit's deck, and its rows of cuts, so that
+# each M6 and M7 landing stays within the 0.64 um wrong-way width of M6 (M6.W.2)
+set stack_cut_pitch 0.078
+set stack_rows 5
+set landing_limit 0.64
 set m8_m9_cut_pitch 0.114
 
 # Taps

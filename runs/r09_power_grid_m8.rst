@@ -4,7 +4,7 @@ R09 Power grid without M7 straps
 The grid of R04 joins the M6 straps to the M8 straps through full-length M7
 straps (0.544 um at 10.8 um), although the specification keeps M7 for
 signals. This run builds the grid with M7 only as via landings under the M8
-straps (``flow/pdn_m8.tcl``) and takes it through routing and sign-off.
+straps (``flow/pdn_m8.tcl`` as of commit c3bfb23, removed when R17's grid became the flow's) and takes it through routing and sign-off.
 
 Why the grid generator refuses the stack
 ----------------------------------------

@@ -326,6 +326,18 @@ set low [[$tech findLayer $min_signal_layer] getRoutingLevel]
 set high [[$tech findLayer $max_signal_layer] getRoutingLevel]
 judge routing_layers "$min_signal_layer-$max_signal_layer" [expr {$low >= 1 && $high <= $top_signal}] "within M1-M7"
 
+# Power on M8 and M9: no supply shape on M6 or M7 beyond a via landing
+source $root/flow/check_grid.tcl
+foreach layer_name {M6 M7} {
+  set longest 0
+  foreach figure [grid_layer_figures $block [list $power_net $ground_net]] {
+    if {[lindex $figure 1] eq $layer_name} {
+      set longest [expr {max($longest, [lindex $figure 3])}]
+    }
+  }
+  judge power_on_[string tolower $layer_name] [format "%.3f um" $longest] [expr {$longest <= $landing_limit}] "longest shape <= $landing_limit um"
+}
+
 # Scan chains traced through the netlist
 # Repair may put buffers or inverter pairs on the chain, so the trace goes through both and counts inversions.
 proc next_scan_pin {net parity} {
