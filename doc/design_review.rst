@@ -205,12 +205,13 @@ written for each finding. Whether it passes is stated in the runs table.
        no via between the parallel M6 and M8 straps and refuses M5-to-M8
        stacks where an M6 strap lies under an M8 strap.
      - moderate
-     - None. A grid with M7 only as via landings under M8 straps placed
-       between the M6 straps met IR drop (1.09%) and routed without router
-       violations, but failed the kit's DRC on the landings (M6.W.2,
-       V7.M7.EN.1) and left overflow on M6. The M7 straps stay, and the
-       README lists the departure.
-     - R09, sign-off ir, routing and drc on the attempt
+     - A grid with M7 only as via landings under M8 straps placed between
+       the M6 straps met IR drop (1.09%) and routed, but failed the kit's
+       DRC on the landings (M6.W.2, V7.M7.EN.1) and left overflow on M6
+       (R09). The plan's grid was changed (REL-5): no M6 straps, and M5
+       straps reaching M8 by via stacks whose landings stay within 0.64 um.
+     - R09; R16 and R17, sign-off grid, ir, drc, routing and lvs on each
+       attempt
    * - FP-4
      - Hold repair added 3,365 buffers at 638124c, 2,395 of them on scan
        QN-to-SI hops between clock leaves, because the chains were stitched
@@ -352,13 +353,23 @@ written for each finding. Whether it passes is stated in the runs table.
      - The released grid carries full-length power straps on M7, against
        signals on M1 to M7 and power on M8 and M9.
      - serious
-     - Two further grid attempts, with M8 reaching M5 by via stacks.
-     - open: the grid attempts of the next job
+     - Two further grid attempts, with M8 reaching M5 by via stacks and no
+       M6 straps. Attempt 2 (M5 straps of 0.12 um at 5.4 um) met the deck
+       and the IR limit but left one or two tracks of M6 overflow at global
+       routing; attempt 3 (M5 straps of 0.216 um at 10.8 um, half the
+       stacks, three columns of cuts) routed without overflow and is the
+       flow's grid. The grid stage and the floorplan check stop on a supply
+       shape on M6 or M7 longer than a landing.
+     - R16, R17; ``make check-grid-fails`` (both checks fail on a copy with
+       an M7 strap); the floorplan check's ``power_on_m6`` and
+       ``power_on_m7`` rows
    * - REL-6
      - R09's 1.59 um M6 landings break M6.W.2 and V7.M7.EN.1.
      - moderate
-     - Stacks limited in rows, so that a landing is at most 0.64 um.
-     - open: DRC on the next job's grid attempts
+     - Stacks limited to five rows of cuts, so that a landing is 0.37 um,
+       within 0.64 um.
+     - sign-off drc on attempts 2 and 3, in two draws of 90 windows each
+       (R16, R17): no marker of either rule
    * - REL-7
      - Comparing ECO 1's reference with the ECO 2 synthesis meets the same
        undecided multiplier.

@@ -242,3 +242,23 @@ Each run has a short record beside this file.
      - 0
      - 0
      - 10,273 / 10,274 / 10,276
+   * - R16 grid attempt 2: no M6 straps, M5 (0.12 um at 5.4 um) to M8 by
+       stacks of five rows (not kept: M6 overflow)
+     - 300b176 (branch work)
+     - GDS; sign-off grid, ir, drc, routing, lvs
+     - +20.9 (repair stage)
+     - 0
+     - +7.8 (repair stage)
+     - 2 tracks on 2 M6 edges
+     - 0
+     -
+   * - R17 grid attempt 3: M5 (0.216 um at 10.8 um) to M8 by stacks of five
+       rows and three columns, no strap on M6 or M7 (kept)
+     - 300b176
+     - GDS; sign-off grid, ir, drc, routing, lvs
+     - +19.0 (repair stage)
+     - 0
+     - +8.4 (repair stage)
+     - 0
+     - 0
+     -
