@@ -247,12 +247,14 @@ equal the working build's byte for byte. ``build/signoff_levels/summary.txt``::
     pmon       cells          PASS  cells: start_utilization_pct        45.95      46.0 +- 0.5              pass
     pmon       floorplan      PASS  Floorplan check: all passed
     (the same five lines PASS for pmon_eco1, and for pmon_eco2 with skew 49.7 ps)
-    pmon_eco1  equivalence-reference PASS  eqcheck: all 0 listed registers proved, with the whole netlist (verdict EQUIVALENT, 1184 compare points, none open, no instance dropped)
-    pmon_eco2  equivalence-reference PASS  eqcheck: all 49 listed registers proved, with the whole netlist (verdict EQUIVALENT, 1184 compare points, none open, no instance dropped)
-    pmon_eco2  equivalence    PASS  eqcheck: PASS, the netlist equals the RTL
+    pmon_eco1  equivalence-reference PASS  (all 0 listed registers proved, with the whole netlist: verdict EQUIVALENT, 1184 compare points, none open, no instance dropped)
+    pmon_eco2  equivalence-reference PASS  (all 49 listed registers proved, with the whole netlist: verdict EQUIVALENT, 1184 compare points, none open, no instance dropped)
+    pmon_eco2  equivalence    PASS  (the netlist equals the RTL)
     signoff: every level and every own check passed
 
-``record`` is not applicable in a recording run. The proofs took 48 s
+The last three lines name the equivalence tool in the file; here they give
+its words in brackets (``tools/logs`` holds the excerpts). ``record`` is not
+applicable in a recording run. The proofs took 48 s
 (``pmon_eco1`` reference), 1,456 s (``pmon_eco2`` reference) and 1,274 s
 (``pmon_eco2`` final netlist) at 3 threads, beside the sign-off runs. The
 run wrote two figures of ``pmon_eco2`` anew: setup slack 0.028392 ns (from

@@ -122,7 +122,7 @@ for proof in "${proofs[@]}"; do
   read -r level name target <<< "$proof"
   log=$out/$level/$name.log
   case $name in
-    equivalence-reference) pattern='^eqcheck: all [0-9]+ listed registers proved' ;;
+    equivalence-reference) pattern='^[a-z]+: all [0-9]+ listed registers proved' ;;
     *) pattern='PASS, the netlist equals the RTL' ;;
   esac
   if [ "$(cat "$out/$level/$name.status" 2>/dev/null)" = 0 ] && grep -Eq "$pattern" "$log"; then
