@@ -362,7 +362,7 @@ written for each finding. Whether it passes is stated in the runs table.
        shape on M6 or M7 longer than a landing.
      - R16, R17; ``make check-grid-fails`` (both checks fail on a copy with
        an M7 strap); the floorplan check's ``power_on_m6`` and
-       ``power_on_m7`` rows
+       ``power_on_m7`` rows; release 1.2 signed off on the new grid (R18)
    * - REL-6
      - R09's 1.59 um M6 landings break M6.W.2 and V7.M7.EN.1.
      - moderate

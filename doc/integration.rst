@@ -16,8 +16,9 @@ Outline and layers
 The die is 295.92 x 147.96 um, a 2:1 rectangle with its long edges north
 and south. The outline was fixed at RTL freeze. Signal pins are on M4 on
 the west and east edges and on M5 on the north and south edges. Signals
-route on M2 to M7, and the power grid has straps on M5 to M9 over the whole
-block. The LEF abstract carries the block's own shapes on M1 to M9 as
+route on M2 to M7. The power grid has straps on M5, M8 and M9 over the
+whole block, joined by via stacks whose landings are its only shapes on M6
+and M7. The LEF abstract carries the block's own shapes on M1 to M9 as
 obstructions, and you should route no chip signals across the block.
 
 .. list-table::
@@ -94,9 +95,9 @@ corner per session, with the block's derates averaged out:
      - TT
      - FF
    * - ``clk_core`` mean arrival at the registers
-     - 226.6 ps
-     - 174.9 ps
-     - 148.0 ps
+     - 217.3 ps
+     - 168.4 ps
+     - 142.9 ps
    * - ``pclk`` mean arrival at the registers
      - 38.1 ps
      - 30.2 ps
@@ -114,20 +115,20 @@ pin. At a 20 ps rising slew they read:
      - TT (min, max)
      - FF (min, max)
    * - ``clk_core``
-     - 201.2, 254.6 ps
-     - 157.2, 196.4 ps
-     - 133.8, 168.6 ps
+     - 188.1, 246.7 ps
+     - 146.6, 196.7 ps
+     - 124.3, 171.1 ps
    * - ``pclk``
-     - 41.2, 44.3 ps
-     - 32.9, 35.3 ps
-     - 28.2, 30.3 ps
+     - 41.0, 44.7 ps
+     - 32.6, 35.6 ps
+     - 28.0, 30.6 ps
 
 The spread of ``clk_core`` includes the 16 SRAM clock pins, which the tree
-clocks 10 to 32 ps ahead of the mean to help hold at their inputs. The
+clocks 19 to 35 ps ahead of the mean to help hold at their inputs. The
 project's own clock tree check (``make check-clock-tree``), which drives
 ``clk_core`` from a BUFx4 and times the tree at SS without derates, reads an
-insertion delay of 268.7 ps, a mean of 252.5 ps and a skew of 47.8 ps over
-all 10,480 sinks. You should balance the chip's trees to the Liberty view
+insertion delay of 263.4 ps, a mean of 242.9 ps and a skew of 55.6 ps over
+all 10,480 sinks (release 1.2). You should balance the chip's trees to the Liberty view
 at the slew that your tree delivers, because that is what the view is timed
 against.
 
@@ -272,10 +273,11 @@ Power
 
 ``VDD`` and ``VSS`` are the M9 straps in the table above. Static IR drop
 inside the block is held to 3% of each rail at TT, from the M9 pins to the
-cells, with each SRAM counted at 1.2 mW. The whole sign-off run R11 at commit
-30f249b read 1.03% (7.2 mV) on VDD and 0.95% on VSS at 84.3 mW on the
-workload's activity. That
-figure is an estimate, because the SRAM views are typical only. The drop of
+cells, with each SRAM counted at 1.2 mW. On the grid of release 1.2 the
+base's release run at commit 299e04b (R18) read 1.47% (10.3 mV) on VDD and
+1.27% (8.9 mV) on VSS on the workload's activity, both at a results SRAM's
+supply pins; the cells' worst is 1.07% and 0.80%. That figure is an
+estimate, because the SRAM views are typical only. The drop of
 the chip grid up to the M9 pins adds to the block's share, so the chip's
 budget must leave room for both.
 
@@ -372,9 +374,10 @@ you must never mix the views of the two revisions.
 
 The views of ``pmon_eco2`` pass the same pin check as the base's. The
 ``PIN`` sections of the two LEF files were compared with ``diff`` and are
-equal, so only the obstructions differ (R12, and again on the views of R15). The mean clock arrival at the
-registers, which the port delays refer to, is the same within 0.1 ps (views
-of the clean-checkout ``make signoff`` of R15):
+equal, so only the obstructions differ (R12, and again on the views of
+R15 and R18). The mean clock arrival at the registers, which the port delays
+refer to, is the same within 0.1 ps (views of the clean-checkout ``make
+signoff`` of R18):
 
 .. list-table::
    :header-rows: 1
@@ -383,15 +386,15 @@ of the clean-checkout ``make signoff`` of R15):
      - ``pmon``
      - ``pmon_eco2``
    * - ``clk_core``, SS / TT / FF
-     - 226.6 / 174.9 / 148.0 ps
-     - 226.6 / 175.0 / 148.1 ps
+     - 217.3 / 168.4 / 142.9 ps
+     - 217.4 / 168.5 / 142.9 ps
    * - ``pclk``, SS / TT / FF
      - 38.1 / 30.2 / 26.0 ps
      - 38.2 / 30.2 / 26.0 ps
 
 The five worst setup paths at SS and hold paths at FF in ``func``, for
 ``pmon`` and ``pmon_eco2``, each with its start and end point, slack and
-launch and capture clock latency, are in run record R15 (section "Worst
+launch and capture clock latency, are in run record R18 (section "Worst
 paths"), taken from the release runs by ``scripts/worst_paths.py``.
 
 What you must provide

@@ -244,7 +244,7 @@ Each run has a short record beside this file.
      - 10,273 / 10,274 / 10,276
    * - R16 grid attempt 2: no M6 straps, M5 (0.12 um at 5.4 um) to M8 by
        stacks of five rows (not kept: M6 overflow)
-     - 300b176 (branch work)
+     - c3bfb23 with the grid changed (branch work)
      - GDS; sign-off grid, ir, drc, routing, lvs
      - +20.9 (repair stage)
      - 0
@@ -262,3 +262,14 @@ Each run has a short record beside this file.
      - 0
      - 0
      -
+   * - R18 release 1.2: ``make signoff`` from a clean checkout on the new
+       grid (base, ECO 1 and ECO 2 PASS, every own check PASS) and
+       ``signoff run --release`` on each level
+     - 299e04b
+     - sign-off
+     - +24.8
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 10,199 / 10,202 / 10,204

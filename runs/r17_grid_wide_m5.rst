@@ -102,4 +102,7 @@ Verdict
 
 Attempt 3 passes the grid checks, global routing without overflow, detailed
 routing, and sign-off's grid, ir, drc, routing and lvs, with no power strap
-on M6 or M7. It becomes the flow's grid.
+on M6 or M7. It becomes the flow's grid: at commit 300b176 the flow's own
+build, from ``flow/settings.tcl`` and ``flow/pdn.tcl`` as committed, gave a
+final DEF equal byte for byte to this run's. Release 1.2 (R18) signs off the
+base and both ECO levels on it.
