@@ -97,6 +97,15 @@ slack were +19.0 and +8.4 ps. Signal wire on M5 / M6 / M7: 86,098 / 54,081 /
 The cells' worst drop, 7.5 mV, lies within the sum's 9.7 mV for three times
 the average density.
 
+The close-up ``runs/r17_grid.png`` (a generated picture) shows the grid
+over 27 x 13.5 um of the base's final layout at commit 300b176: two M8
+straps (purple), the M5 straps and signal wires (red), M6 signal wires
+(cyan), and the stacks' landings where M5 and M8 straps of the same net
+cross. It was drawn by ``flow/picture.tcl`` with ``IN=build/pnr/12_final.def
+PICTURE_LAYERS="M5 M6 M7 M8" PICTURE_AREA="100 60 127 73.5"
+PICTURE_HEIGHT=800`` and scaled to 900 pixels wide with 64 colours by
+ImageMagick's ``convert``.
+
 Verdict
 -------
 
