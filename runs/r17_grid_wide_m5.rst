@@ -99,9 +99,9 @@ the average density.
 
 The close-up ``runs/r17_grid.png`` (a generated picture) shows the grid
 over 27 x 13.5 um of the base's final layout at commit 300b176: two M8
-straps (purple), the M5 straps and signal wires (red), M6 signal wires
-(cyan), and the stacks' landings where M5 and M8 straps of the same net
-cross. It was drawn by ``flow/picture.tcl`` with ``IN=build/pnr/12_final.def
+straps (the wide horizontal bands), the vertical M5 and M7 wires, the
+horizontal M6 wires, and the stacks' landings where M5 and M8 straps of the
+same net cross. It was drawn by ``flow/picture.tcl`` with ``IN=build/pnr/12_final.def
 PICTURE_LAYERS="M5 M6 M7 M8" PICTURE_AREA="100 60 127 73.5"
 PICTURE_HEIGHT=800`` and scaled to 900 pixels wide with 64 colours by
 ImageMagick's ``convert``.
