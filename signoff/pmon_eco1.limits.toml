@@ -82,3 +82,8 @@ max = 200
 figure = "die_area_um2"
 min = 43780
 max = 43790
+
+# Power on the workload run at the signed-off period, SRAMs included
+[[goal]]
+figure = "power_mw"
+max = 42
