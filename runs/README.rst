@@ -273,3 +273,12 @@ Each run has a short record beside this file.
      - 0
      - 0
      - 10,199 / 10,202 / 10,204
+   * - R19 power breakdown of release 1.2 (sign-off's power item alone)
+     - 299e04b
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     - 10,199
