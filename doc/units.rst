@@ -51,7 +51,9 @@ Hierarchy
 
 Macro instances keep these names, which the floorplan finds:
 ``u_banks/u_sram_{a,b}_{even,odd}_{0,1,2}/u_macro`` (set, bank, slice) and
-``u_results/u_sram_r{0,1}_{lo,hi}/u_macro`` (buffer, half).
+``u_results/u_sram_r{0,1}_{lo,hi}/u_macro`` (buffer, half). Each macro's
+clock gate is named after it: ``u_banks/u_gate_sram_{a,b}_{even,odd}_{0,1,2}``
+and ``u_results/u_gate_sram_r{0,1}_{lo,hi}``.
 
 Slot table package
 ------------------
@@ -180,7 +182,10 @@ five cycles) and gives, in bin order:
      - shifts of bin k and bin k+1
 
 ``pmon_results`` writes ``{bin_pdl, bin_dgd}`` at word ``bin_index`` of the
-buffer being written. ``pmon_fit`` takes the same stream and, a fixed time
+buffer being written. Its window read port takes one read at a time: after
+``read_request`` you must wait for ``read_valid`` before the next request,
+because the buffer and half of the answer are taken from the request two
+cycles before the word. ``pmon_regs`` keeps one read in flight. ``pmon_fit`` takes the same stream and, a fixed time
 after ``bin_last``, pulses ``fit_done`` with ``mean_dgd`` (16),
 ``dgd_slope`` (16), ``mean_pdl`` (12), ``peak_pdl`` (12) and ``no_result``
 (1), held until the next ``fit_done``. The weight is formed inside
@@ -191,10 +196,23 @@ window length of the set being solved, which the top holds stable from
 Clock gates
 -----------
 
-``pmon_clock_gate`` instances gate the accumulator loops, the solver with the
+Four ``pmon_clock_gate`` instances gate the accumulator loops, the solver with the
 back end, the fit, and the register file. Each enable comes from a register
 on the ungated clock and is ORed with ``rst``, so that the synchronous reset
 always reaches the registers behind the gate. ``scan_en`` drives every test
 enable. The register file's enable also opens on an APB request and on an
 event that sets an interrupt or counter, the accumulator's saturation among
 them.
+
+Sixteen more gates, one for each SRAM macro, pass the macro's clock only in
+cycles where the macro is enabled. The macros' clock pins draw the same
+energy on every edge whether enabled or not, so the gates remove most of the
+block's power. The three macros of a bank share the bank's chip enable
+(``macro_enable`` of the set and bank) as their gates' enable, and each
+results macro's gate takes that macro's own enable, since the two halves of
+a buffer are enabled apart. The chip enable stays on each macro, so the
+function is the same with a gate held open. These enables are combinational
+from the access logic, partly from registers on the accumulator's gated
+clock, and they carry no reset term: no register sits behind an SRAM gate,
+and the macros hold no reset state. ``scan_en`` opens them as it opens the
+others.

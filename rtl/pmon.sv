@@ -348,6 +348,7 @@ module pmon #(
   pmon_results u_results (
     .clk              (clk_core),
     .rst              (rst),
+    .scan_en          (scan_en),
     .bin_valid        (bin_valid),
     .bin_index        (bin_index),
     .bin_last         (bin_last),

@@ -436,9 +436,97 @@ module pmon_banks #(
     end
   end
 
+  // Gate each macro's clock on its bank's chip enable
+  // The enables come partly from the accumulator's gated clock, which is safe because no register sits behind these gates.
+  logic [2:0] sram_clk [2][2];
+
+  pmon_clock_gate u_gate_sram_a_even_0 (
+    .clk         (clk),
+    .enable      (macro_enable[0][0]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[0][0][0])
+  );
+
+  pmon_clock_gate u_gate_sram_a_even_1 (
+    .clk         (clk),
+    .enable      (macro_enable[0][0]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[0][0][1])
+  );
+
+  pmon_clock_gate u_gate_sram_a_even_2 (
+    .clk         (clk),
+    .enable      (macro_enable[0][0]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[0][0][2])
+  );
+
+  pmon_clock_gate u_gate_sram_a_odd_0 (
+    .clk         (clk),
+    .enable      (macro_enable[0][1]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[0][1][0])
+  );
+
+  pmon_clock_gate u_gate_sram_a_odd_1 (
+    .clk         (clk),
+    .enable      (macro_enable[0][1]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[0][1][1])
+  );
+
+  pmon_clock_gate u_gate_sram_a_odd_2 (
+    .clk         (clk),
+    .enable      (macro_enable[0][1]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[0][1][2])
+  );
+
+  pmon_clock_gate u_gate_sram_b_even_0 (
+    .clk         (clk),
+    .enable      (macro_enable[1][0]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[1][0][0])
+  );
+
+  pmon_clock_gate u_gate_sram_b_even_1 (
+    .clk         (clk),
+    .enable      (macro_enable[1][0]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[1][0][1])
+  );
+
+  pmon_clock_gate u_gate_sram_b_even_2 (
+    .clk         (clk),
+    .enable      (macro_enable[1][0]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[1][0][2])
+  );
+
+  pmon_clock_gate u_gate_sram_b_odd_0 (
+    .clk         (clk),
+    .enable      (macro_enable[1][1]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[1][1][0])
+  );
+
+  pmon_clock_gate u_gate_sram_b_odd_1 (
+    .clk         (clk),
+    .enable      (macro_enable[1][1]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[1][1][1])
+  );
+
+  pmon_clock_gate u_gate_sram_b_odd_2 (
+    .clk         (clk),
+    .enable      (macro_enable[1][1]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[1][1][2])
+  );
+
   // Place set A, even bank
   pmon_sram_256x64 u_sram_a_even_0 (
-    .clk          (clk),
+    .clk          (sram_clk[0][0][0]),
     .chip_enable  (macro_enable[0][0]),
     .write_enable (macro_write[0][0]),
     .address      (macro_address[0][0]),
@@ -447,7 +535,7 @@ module pmon_banks #(
   );
 
   pmon_sram_256x64 u_sram_a_even_1 (
-    .clk          (clk),
+    .clk          (sram_clk[0][0][1]),
     .chip_enable  (macro_enable[0][0]),
     .write_enable (macro_write[0][0]),
     .address      (macro_address[0][0]),
@@ -456,7 +544,7 @@ module pmon_banks #(
   );
 
   pmon_sram_256x64 u_sram_a_even_2 (
-    .clk          (clk),
+    .clk          (sram_clk[0][0][2]),
     .chip_enable  (macro_enable[0][0]),
     .write_enable (macro_write[0][0]),
     .address      (macro_address[0][0]),
@@ -466,7 +554,7 @@ module pmon_banks #(
 
   // Place set A, odd bank
   pmon_sram_256x64 u_sram_a_odd_0 (
-    .clk          (clk),
+    .clk          (sram_clk[0][1][0]),
     .chip_enable  (macro_enable[0][1]),
     .write_enable (macro_write[0][1]),
     .address      (macro_address[0][1]),
@@ -475,7 +563,7 @@ module pmon_banks #(
   );
 
   pmon_sram_256x64 u_sram_a_odd_1 (
-    .clk          (clk),
+    .clk          (sram_clk[0][1][1]),
     .chip_enable  (macro_enable[0][1]),
     .write_enable (macro_write[0][1]),
     .address      (macro_address[0][1]),
@@ -484,7 +572,7 @@ module pmon_banks #(
   );
 
   pmon_sram_256x64 u_sram_a_odd_2 (
-    .clk          (clk),
+    .clk          (sram_clk[0][1][2]),
     .chip_enable  (macro_enable[0][1]),
     .write_enable (macro_write[0][1]),
     .address      (macro_address[0][1]),
@@ -494,7 +582,7 @@ module pmon_banks #(
 
   // Place set B, even bank
   pmon_sram_256x64 u_sram_b_even_0 (
-    .clk          (clk),
+    .clk          (sram_clk[1][0][0]),
     .chip_enable  (macro_enable[1][0]),
     .write_enable (macro_write[1][0]),
     .address      (macro_address[1][0]),
@@ -503,7 +591,7 @@ module pmon_banks #(
   );
 
   pmon_sram_256x64 u_sram_b_even_1 (
-    .clk          (clk),
+    .clk          (sram_clk[1][0][1]),
     .chip_enable  (macro_enable[1][0]),
     .write_enable (macro_write[1][0]),
     .address      (macro_address[1][0]),
@@ -512,7 +600,7 @@ module pmon_banks #(
   );
 
   pmon_sram_256x64 u_sram_b_even_2 (
-    .clk          (clk),
+    .clk          (sram_clk[1][0][2]),
     .chip_enable  (macro_enable[1][0]),
     .write_enable (macro_write[1][0]),
     .address      (macro_address[1][0]),
@@ -522,7 +610,7 @@ module pmon_banks #(
 
   // Place set B, odd bank
   pmon_sram_256x64 u_sram_b_odd_0 (
-    .clk          (clk),
+    .clk          (sram_clk[1][1][0]),
     .chip_enable  (macro_enable[1][1]),
     .write_enable (macro_write[1][1]),
     .address      (macro_address[1][1]),
@@ -531,7 +619,7 @@ module pmon_banks #(
   );
 
   pmon_sram_256x64 u_sram_b_odd_1 (
-    .clk          (clk),
+    .clk          (sram_clk[1][1][1]),
     .chip_enable  (macro_enable[1][1]),
     .write_enable (macro_write[1][1]),
     .address      (macro_address[1][1]),
@@ -540,7 +628,7 @@ module pmon_banks #(
   );
 
   pmon_sram_256x64 u_sram_b_odd_2 (
-    .clk          (clk),
+    .clk          (sram_clk[1][1][2]),
     .chip_enable  (macro_enable[1][1]),
     .write_enable (macro_write[1][1]),
     .address      (macro_address[1][1]),

@@ -3,6 +3,7 @@
 module pmon_results (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        bin_valid,
   input  logic [8:0]  bin_index,
@@ -137,9 +138,40 @@ module pmon_results (
     end
   end
 
+  // Gate each macro's clock on its own enable
+  logic sram_clk [2][2];
+
+  pmon_clock_gate u_gate_sram_r0_lo (
+    .clk         (clk),
+    .enable      (macro_enable[0][0]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[0][0])
+  );
+
+  pmon_clock_gate u_gate_sram_r0_hi (
+    .clk         (clk),
+    .enable      (macro_enable[0][1]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[0][1])
+  );
+
+  pmon_clock_gate u_gate_sram_r1_lo (
+    .clk         (clk),
+    .enable      (macro_enable[1][0]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[1][0])
+  );
+
+  pmon_clock_gate u_gate_sram_r1_hi (
+    .clk         (clk),
+    .enable      (macro_enable[1][1]),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk[1][1])
+  );
+
   // Place buffer 0, bins 0 to 255 and 256 to 511
   pmon_sram_256x32 u_sram_r0_lo (
-    .clk          (clk),
+    .clk          (sram_clk[0][0]),
     .chip_enable  (macro_enable[0][0]),
     .write_enable (macro_write[0][0]),
     .address      (macro_address[0][0]),
@@ -148,7 +180,7 @@ module pmon_results (
   );
 
   pmon_sram_256x32 u_sram_r0_hi (
-    .clk          (clk),
+    .clk          (sram_clk[0][1]),
     .chip_enable  (macro_enable[0][1]),
     .write_enable (macro_write[0][1]),
     .address      (macro_address[0][1]),
@@ -158,7 +190,7 @@ module pmon_results (
 
   // Place buffer 1
   pmon_sram_256x32 u_sram_r1_lo (
-    .clk          (clk),
+    .clk          (sram_clk[1][0]),
     .chip_enable  (macro_enable[1][0]),
     .write_enable (macro_write[1][0]),
     .address      (macro_address[1][0]),
@@ -167,7 +199,7 @@ module pmon_results (
   );
 
   pmon_sram_256x32 u_sram_r1_hi (
-    .clk          (clk),
+    .clk          (sram_clk[1][1]),
     .chip_enable  (macro_enable[1][1]),
     .write_enable (macro_write[1][1]),
     .address      (macro_address[1][1]),

@@ -126,6 +126,7 @@ module apb_tb;
   pmon_results u_results (
     .clk              (clk_core),
     .rst              (rst),
+    .scan_en          (1'b0),
     .bin_valid        (bin_valid),
     .bin_index        (bin_index),
     .bin_last         (bin_last),
