@@ -29,7 +29,7 @@ STAGES := 1_floorplan 2_taps 3_grid 4_scan 5_global_place 6_stitch 7_place
 7_place_script := place
 7_place_inputs := flow/constraints.tcl flow/check_timing.tcl flow/check_supply.tcl $(SDC) $(LAYOUT_DIR)/6_stitch.odb
 
-.PHONY: floorplan global_place place check-floorplan check-floorplan-fails check-grid-fails picture clean-layout FORCE
+.PHONY: floorplan global_place place check-floorplan check-floorplan-fails check-grid-fails check-gate-fails check-tree-fails picture clean-layout FORCE
 
 floorplan: $(LAYOUT_DIR)/4_scan.odb
 global_place: $(LAYOUT_DIR)/6_stitch.odb
@@ -97,6 +97,29 @@ check-grid-fails: $(LAYOUT_DIR)/7_place.odb
 	    grep -q '^power_on_m7 .* FAIL$$' $(LAYOUT_DIR)/grid_damaged_floorplan.log || { echo "check: the floorplan check failed for another reason"; exit 1; }; \
 	    echo "check: both checks failed on the damaged copy, as they must"
 
+# The floorplan check must fail on a copy with one SRAM clock gate outside its channel
+check-gate-fails: SHELL := /bin/bash
+check-gate-fails: $(LAYOUT_DIR)/7_place.odb
+	@echo "check: floorplan check on a copy with u_gate_sram_a_even_1 moved out of its channel, which must fail"
+	@sed -E '/u_gate_sram_a_even_1.u_icg ICG/ s/\( -?[0-9]+ -?[0-9]+ \)/( 40000 40000 )/' $(LAYOUT_DIR)/7_place.def > $(LAYOUT_DIR)/gate_moved.def
+	@grep -q 'u_gate_sram_a_even_1.u_icg ICG.*( 40000 40000 )' $(LAYOUT_DIR)/gate_moved.def
+	@DEF=$(LAYOUT_DIR)/gate_moved.def SYNTH_FIGURES=$(SYNTH_FIGURES) \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/gate_moved.log 2>&1; \
+	    status=$$?; grep -E 'FAIL' $(LAYOUT_DIR)/gate_moved.log; \
+	    if [ $$status -eq 0 ]; then echo "check: the moved copy passed"; exit 1; fi; \
+	    grep -q '^sram_gate_channel_faults .* FAIL$$' $(LAYOUT_DIR)/gate_moved.log || { echo "check: failed for another reason"; exit 1; }; \
+	    echo "check: the moved copy failed, as it must"
+
+# The clock-tree stage's search for the macro clock pins must stop on a pin without its gate
+check-tree-fails: SHELL := /bin/bash
+check-tree-fails: $(LAYOUT_DIR)/7_place.odb
+	@echo "check: macro clock search on a copy with one macro clock pin on clk_core, which must stop"
+	@IN=$(LAYOUT_DIR)/7_place $(ROUTER_RUN) scripts/damage_tree.tcl > $(LAYOUT_DIR)/tree_damaged.log 2>&1; \
+	    status=$$?; grep -E '^damaged:|FLW-0061' $(LAYOUT_DIR)/tree_damaged.log; \
+	    if [ $$status -eq 0 ]; then echo "check: the search passed the damaged copy"; exit 1; fi; \
+	    grep -q 'FLW-0061.* found 15 of the 16' $(LAYOUT_DIR)/tree_damaged.log || { echo "check: stopped for another reason"; exit 1; }; \
+	    echo "check: the search stopped on the damaged copy, as it must"
+
 # Picture of the placed layout
 picture: doc/layout.png
 
@@ -140,7 +163,7 @@ unit-test:
 	done
 	@python3 tests/unit/backend/gen_backend_vectors.py --out build/backend/backend_vectors.hex > $(UNIT_DIR)/backend_vectors.log
 	@python3 tests/unit/fit/gen_fit_vectors.py --out build/fit/fit_vectors.hex > $(UNIT_DIR)/fit_vectors.log
-	@for bench in backend/backend.f:tb_pmon_backend fit/fit.f:tb_pmon_fit fit/divider.f:tb_pmon_divider fit/summary.f:tb_pmon_summary front/ingress.f:ingress_tb front/accum.f:accum_tb front/apb.f:apb_tb; do \
+	@for bench in backend/backend.f:tb_pmon_backend fit/fit.f:tb_pmon_fit fit/divider.f:tb_pmon_divider fit/summary.f:tb_pmon_summary front/ingress.f:ingress_tb front/accum.f:accum_tb front/apb.f:apb_tb front/bank_gates.f:bank_gates_tb fit/results_gates.f:results_gates_tb; do \
 	    list=tests/unit/$${bench%%:*}; top=$${bench##*:}; \
 	    echo "test: unit bench $$top"; \
 	    $(call simulate,$$list,$$top,1) > $(UNIT_DIR)/$$top.log 2>&1 \
@@ -159,7 +182,7 @@ early-check: $(LAYOUT_DIR)/7_place.odb
 	@signoff run signoff/pmon.toml --early $(LAYOUT_DIR)/7_place.def -j 6
 
 # Everything that CI runs
-check: tools-present model-test generated-check unit-test bench-signoff place equivalence-placed early-check check-floorplan check-floorplan-fails check-grid-fails
+check: tools-present model-test generated-check unit-test bench-signoff place equivalence-placed early-check check-floorplan check-floorplan-fails check-grid-fails check-gate-fails check-tree-fails
 	@echo "check: all passed"
 
 # Clock tree, routing and the final layout

@@ -7,46 +7,49 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $tree_min_
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the macro clock pins and group them by the channel of their pair
+# Find the macro clock pins behind their gates
+source $flow_dir/macro_clocks.tcl
 set core_clock [[$block findBTerm clk_core] getNet]
 set pairs {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+set gates {}
+dict for {pair entries} [macro_clock_pins $block] {
+  foreach entry $entries {
+    lassign $entry gate_clock clock_pin
+    dict lappend pairs $pair $clock_pin
+    dict lappend gates $pair $gate_clock
   }
-  set name [$inst getName]
-  if {[regexp {u_sram_([ab])_(even|odd)_([012])\W} $name -> set bank slice]} {
-    set pair ${set}_$slice
-  } elseif {[regexp {u_sram_r([01])_(lo|hi)\W} $name -> buffer half]} {
-    set pair r$buffer
-  } else {
-    utl::error FLW 60 "macro $name belongs to no pair"
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $core_clock} {
-      dict lappend pairs $pair $iterm
-    }
-  }
-}
-if {[llength [concat {*}[dict values $pairs]]] != 16} {
-  utl::error FLW 61 "found [llength [concat {*}[dict values $pairs]]] of the 16 macro clock pins on clk_core"
 }
 
-# Give each pair a branch buffer in its channel beside the clock pins
-# A macro clock pin loads 25 fF, as much as 50 register clock pins. The tree builder also puts bare macro pins on a tree of their own, well ahead of the registers, so each pair joins the register tree through its own buffer.
-set branch_buffers {}
+# Buffer each gate at its macro's clock pin
+# A macro clock pin loads 25 fF, which no gate of the kit drives within the clock-pin slew.
 dict for {pair pins} $pairs {
+  foreach clock_pin $pins {
+    set gated_net [$clock_pin getNet]
+    set gate [[$gated_net getFirstOutput] getInst]
+    lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    regexp {u_sram_(\w+)} [[$clock_pin getInst] getName] -> short
+    insert_buffer -net [$gated_net getName] -buffer_cell $sram_gate_buffer_cell \
+      -location [list [expr {($gate_x + $pin_x) / 2.0 / $dbu}] [expr {($gate_y + $pin_y) / 2.0 / $dbu}]] \
+      -buffer_name clkbuf_gate_$short -net_name clknet_gate_$short
+  }
+}
+
+# Give each pair a branch buffer in its channel beside the gates
+# The tree builder would put the gates on the register tree, level with the registers, so each pair joins the tree through its own buffer and is hung higher up below.
+set branch_buffers {}
+dict for {pair gate_pins} $gates {
   set sum_x 0
   set sum_y 0
   set pin_names {}
-  foreach iterm $pins {
+  foreach iterm $gate_pins {
     lassign [$iterm getAvgXY] found x y
     incr sum_x $x
     incr sum_y $y
     lappend pin_names [$iterm getName]
   }
-  set x [expr {$sum_x / double([llength $pins]) / $dbu}]
-  set y [expr {$sum_y / double([llength $pins]) / $dbu}]
+  set x [expr {$sum_x / double([llength $gate_pins]) / $dbu}]
+  set y [expr {$sum_y / double([llength $gate_pins]) / $dbu}]
   dict set branch_buffers $pair [insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins $pin_names] \
     -location [list $x $y] -buffer_name clkbuf_macro_$pair -net_name clknet_macro_$pair]
 }

@@ -45,7 +45,8 @@ if {abs($netlist_area - $cell_area) > 0.005 * $cell_area} {
   utl::error FLW 4 "the synthesis figures do not belong to $::env(NETLIST)"
 }
 
-# Size a 2:1 core from the start utilization
+# Size the core as frozen with the RTL
+# The outline was set from the first netlist at the start utilization, and later RTL changes keep it.
 foreach lib [[ord::get_db] getLibs] {
   set row_site [$lib findSite $site]
   if {$row_site ne "NULL"} {
@@ -54,8 +55,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {[$row_site getHeight] / double($dbu)}]
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set row_count [expr {int(ceil(sqrt($core_area / $die_aspect) / $row_height))}]
+set row_count $core_rows
 set core_height [expr {$row_count * $row_height}]
 set site_count [expr {int(round($core_height * $die_aspect / $site_width))}]
 set core_width [expr {$site_count * $site_width}]

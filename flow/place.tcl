@@ -79,6 +79,34 @@ foreach {unit prefix} $spare_units {
 }
 puts "Spare cells: $spare_count, each with its own tie cell"
 
+# Put each SRAM clock gate in its macro's channel, at the clock pin
+# Global placement leaves the gates by their enable logic, so the gated clock would run across the die to its macro.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set sram_gates 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 71 "[$inst getName] has no clock gate at its clock pin"
+  }
+  set gate [$driver getInst]
+  set box [$inst getBBox]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set step [expr {int(($macro_halo + 0.5) * $dbu)}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $step - [[$gate getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $step}]
+  }
+  $gate setLocation $x [expr {$pin_y - $row_height / 2}]
+  $gate setPlacementStatus PLACED
+  incr sram_gates
+}
+puts "SRAM clock gates placed at their clock pins: $sram_gates"
+
 source $flow_dir/constraints.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 

@@ -13,6 +13,8 @@ set ground_net VSS
 
 # Floorplan
 set start_utilization 0.46
+# Rows of the core frozen with the RTL, which gave 45.95% at the start
+set core_rows 540
 set die_aspect 2.0
 set core_margin_y 1.08
 set core_margin_x [expr {$core_margin_y * $die_aspect}]
@@ -120,6 +122,8 @@ set skew_limit 80
 # SRAM clock pins join the tree this far ahead of the mean register arrival, which helps hold at their inputs.
 set macro_clock_lead 30
 set macro_clock_cell BUFx16f_ASAP7_75t_SL
+# Each SRAM clock gate drives its macro through this buffer, at the clock pin.
+set sram_gate_buffer_cell BUFx8_ASAP7_75t_SL
 
 # Repair after the tree
 set setup_margin 5

@@ -65,7 +65,7 @@ foreach line [split [read $figure_file] \n] {
 }
 close $figure_file
 set start [expr {([dict get $figures scan_area_um2] + [dict get $figures macro_area_um2]) / $core_area}]
-judge start_utilization_pct [format "%.2f" [expr {100 * $start}]] [expr {$start <= $start_utilization && $start > $start_utilization - 0.005}] [format "%.1f, within 0.5 below" [expr {100 * $start_utilization}]]
+judge start_utilization_pct [format "%.2f" [expr {100 * $start}]] [expr {abs($start - $start_utilization) < 0.005}] [format "%.1f, within 0.5" [expr {100 * $start_utilization}]]
 
 # Sort the instances
 set macros {}
@@ -190,6 +190,66 @@ foreach inst $macros {
   }
 }
 judge halo_intruding_cells $intruders [expr {$intruders == 0}] "= 0 within $macro_halo um"
+
+# Each SRAM clock gate in its macro's channel
+# A gate reaches its macro through at most the clock buffer that follows it.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 3} {incr depth} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return NULL
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+set macro_by_name {}
+foreach inst $macros {
+  if {[regexp {u_sram_([ab]_(even|odd)_[012]|r[01]_(lo|hi))\W} [$inst getName] -> short]} {
+    dict set macro_by_name $short $inst
+  }
+}
+set gate_faults {}
+set gates_seen {}
+dict for {short inst} $macro_by_name {
+  if {[regexp {^([ab])_(even|odd)_([012])$} $short -> set bank slice]} {
+    set partner [expr {$bank eq "even" ? "${set}_odd_$slice" : "${set}_even_$slice"}]
+  } else {
+    regexp {^(r[01])_(lo|hi)$} $short -> buffer half
+    set partner [expr {$half eq "lo" ? "${buffer}_hi" : "${buffer}_lo"}]
+  }
+  set gate [clock_gate_of [$inst findITerm clk]]
+  if {$gate eq "NULL" || ![dict exists $macro_by_name $partner]} {
+    lappend gate_faults $short
+    continue
+  }
+  lappend gates_seen [$gate getName]
+  lassign [outline $inst] lx ly ux uy
+  lassign [outline [dict get $macro_by_name $partner]] plx ply pux puy
+  set channel_lx [expr {min($ux, $pux)}]
+  set channel_ux [expr {max($lx, $plx)}]
+  lassign [outline $gate] glx gly gux guy
+  if {$glx < $channel_lx - 1e-6 || $gux > $channel_ux + 1e-6 || $gly < $ly - 1e-6 || $guy > $uy + 1e-6} {
+    lappend gate_faults $short
+  }
+}
+set gate_count [llength [lsort -unique $gates_seen]]
+judge sram_gate_count $gate_count [expr {$gate_count == 16}] "= 16, one a macro"
+judge sram_gate_channel_faults [llength $gate_faults] [expr {[llength $gate_faults] == 0}] "= 0 [lrange $gate_faults 0 3]"
 
 # Taps along each row piece, which the macros cut
 set tap_reach 30.0
