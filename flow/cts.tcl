@@ -330,30 +330,70 @@ foreach iterm $sinks {
   }
 }
 set mean_arrival [expr {$arrival_sum / $register_count}]
-set macro_target [expr {$mean_arrival - $macro_clock_lead}]
+set macro_target [expr {$mean_arrival - $macro_clock_lead + $macro_arm_offset}]
 puts [format "Mean arrival at %d registers %.1f ps, macro target %.1f ps" $register_count $mean_arrival $macro_target]
 
-# Hang each macro branch higher up the tree while that brings its macros nearer the target
+# Give the macro branches a root buffer of their own beside the band buffer
+# Hung straight on the band, their long arms slowed every register by about 20 ps.
+set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $tree_root_cell] clk_core_macro]
+set macro_net [odb::dbNet_create $block clk_core_macro]
+$macro_net setSigType CLOCK
+[$macro_root findITerm A] connect $band_net
+[$macro_root findITerm Y] connect $macro_net
+lassign [$band getLocation] x y
+$macro_root setLocation $x [expr {$y + [[$band getMaster] getHeight]}]
+$macro_root setPlacementStatus PLACED
+
+# Hang each macro branch higher up the tree until its macros come at or ahead of the target
 # The builder balances a branch buffer like any sink, so its macros start level with the registers.
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5 6} {
   set moved 0
   dict for {pair buffer} $branch_buffers {
+    set macro_arrival [pin_arrival [lindex [dict get $pairs $pair] 0]]
+    if {$macro_arrival <= $macro_target + $macro_clock_tolerance} {
+      continue
+    }
     set input [$buffer findITerm A]
     set driver [[$input getNet] getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set upper_input [[$driver getInst] findITerm A]
-    set macro_arrival [pin_arrival [lindex [dict get $pairs $pair] 0]]
-    set expected [expr {$macro_arrival - [pin_arrival $input] + [pin_arrival $upper_input]}]
-    if {abs($expected - $macro_target) < abs($macro_arrival - $macro_target)} {
-      $input disconnect
-      $input connect [$upper_input getNet]
-      puts [format "Macro pair %s moved up to %s: %.1f ps, expected %.1f ps" $pair [[$upper_input getNet] getName] $macro_arrival $expected]
-      incr moved
+    set upper_net [[[$driver getInst] findITerm A] getNet]
+    if {[$input getNet] eq $macro_net} {
+      continue
     }
+    if {$upper_net eq $band_net} {
+      set upper_net $macro_net
+    }
+    $input disconnect
+    $input connect $upper_net
+    puts [format "Macro pair %s at %.1f ps moved up to %s" $pair $macro_arrival [$upper_net getName]]
+    incr moved
   }
   if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# Delay the pairs that came out too early, a buffer at a time
+# The tree's levels lie 15 to 40 ps apart, too coarse to set the lead that hold at the macro inputs needs.
+foreach round {1 2 3 4 5 6} {
+  set delayed 0
+  dict for {pair buffer} $branch_buffers {
+    set macro_arrival [pin_arrival [lindex [dict get $pairs $pair] 0]]
+    if {$macro_arrival >= $macro_target - $macro_clock_tolerance} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    lassign [$input getAvgXY] found x y
+    insert_buffer -buffer_cell $macro_delay_cell -load_pins [get_pins [$input getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkdelay_macro_${pair}_$round -net_name clknet_delay_${pair}_$round
+    puts [format "Macro pair %s at %.1f ps delayed by a buffer" $pair $macro_arrival]
+    incr delayed
+  }
+  if {!$delayed} {
     break
   }
   estimate_parasitics -placement

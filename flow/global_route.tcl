@@ -20,7 +20,7 @@ report_worst_slack -min
 
 # Repair what the routes broke, and route the changes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -119,8 +119,13 @@ set tree_max_skew 40
 set tree_max_slew 60
 set insertion_limit 350
 set skew_limit 80
-# SRAM clock pins join the tree this far ahead of the mean register arrival, which helps hold at their inputs.
-set macro_clock_lead 30
+# SRAM clock pins join the tree this far ahead of the mean register arrival at SS, which helps hold at their inputs.
+# The channel registers that feed them sit on early leaves, and 30 ps left the macros 2 to 28 ps after them at FF.
+set macro_clock_lead 45
+# The stage's placement estimate reads the macros' long clock arms this much slower than the extracted layout (13 to 22 ps in R20).
+set macro_arm_offset 17
+set macro_clock_tolerance 5
+set macro_delay_cell BUFx2_ASAP7_75t_SL
 set macro_clock_cell BUFx16f_ASAP7_75t_SL
 # Each SRAM clock gate drives its macro through this buffer, at the clock pin.
 set sram_gate_buffer_cell BUFx8_ASAP7_75t_SL
@@ -130,6 +135,8 @@ set setup_margin 5
 set hold_margin 10
 
 # Global route
+# Repair slew 10% inside the limit, since sign-off's derated slews came up to 1% over it.
+set slew_margin 10
 set route_adjustment 0.2
 
 # Detailed route
