@@ -14,6 +14,10 @@ all three. If ECO 1 is not approved, ECO 2 is applied to the base alone
 (``pmon_eco2_alone``), which behaves as ``pmon`` but for ``STATUS`` bit 3,
 where it behaves as ``pmon_eco2``.
 
+Release 1.3 gates each SRAM's clock inside the block to save power. Nothing
+in this document changed with it: the ports, the registers, the results
+window and every latency are those of release 1.2.
+
 Ports
 -----
 

@@ -352,13 +352,16 @@ pins included. The root buffer sits at the south pin in the channel of the
 B1 pair and drives a trunk up the channel to the middle of the band, with
 branches along the band and up and down the macro pin channels. The trunk
 and branches route on M5 to M7 at double spacing (the kit's width table
-allows no width between the minimum and five times it). The SRAM clock
-pins hang on the register tree and are scheduled about 30 ps early, which
-helps hold at their inputs and setup on their reads within the 80 ps.
+allows no width between the minimum and five times it). Each SRAM clock
+pin sits behind its own clock gate and a clock buffer (see Power). The two
+gates of a channel hang on the register tree through one branch buffer, and
+the macro clock pins are scheduled about 30 ps early, which helps hold at
+their inputs and setup on their reads within the 80 ps. Insertion delay and
+skew count every sink, the gated macro pins included.
 ``pclk`` has a small tree in the north-east.
 
 Four ``pmon_clock_gate`` instances gate the logic that is idle for most of a
-frame period.
+frame period, and 16 more gate the SRAMs (see Power).
 
 .. list-table::
    :header-rows: 1
@@ -618,6 +621,52 @@ M6 at landing rows, for landings 0.52, 0.37 and 0.21 um tall (R16). Twice as
 wide M5 straps at twice the pitch keep the M5 conductance and halve the
 landings, and routed without overflow (R17).
 
+Power
+-----
+
+Power is judged as sign-off computes it: on the workload run at 909 ps, at
+TT, from the activity of a simulation of the final netlist. It must be at
+most 42 mW on every level. Every power figure rests on the SRAMs' abstract,
+typical-only Liberty and is an estimate.
+
+Release 1.2 drew 84.4 mW (R19). Each SRAM's Liberty charges 1.345 pJ on
+every edge of its clock pin, enabled or not, 2.96 mW at 1.1 GHz and 47.4 mW
+for the 16. The macros' leakage adds 2.1 mW, and the limits add a fixed
+1.2 mW a macro, 19.2 mW in all. The logic draws 15.7 mW: 3.4 mW in the
+clock tree, 7.5 mW in registers and 4.9 mW in combinational cells. The back
+end (5.2 mW) and the solver (2.1 mW) are the largest units, and both already
+stop their clock outside a sweep.
+
+The window of the workload is one frame, so every beat is a plain write.
+Per 16,384 cycles the filling set's banks take 256 writes each, the solving
+set's banks 511 and 512 reads (slot k reads bins k and k + 1), and the
+results buffers 512 writes. Measured on the release 1.2 workload, set A's
+macros are enabled in 3.1% of cycles, set B's in 1.5%, results buffer 0's in
+0.5% and buffer 1's in 1.0%, 1.94% on average (R19).
+
+Each SRAM therefore has its own ``pmon_clock_gate``, 16 in all, placed in
+its macro's pin channel at the clock pin. The three macros of a bank stand
+in three channels, so one gate a macro is needed, and the three of a bank
+take the bank's chip enable. A results buffer's two macros split on the
+bin's top address bit, so each takes its own enable. With the gates, a
+macro's clock pin switches in its enabled cycles only, which leaves 0.9 mW
+of the 47.4 mW, and the estimate is 37.9 mW, 4 mW inside the goal. The
+saving depends on how little clock energy a real macro draws while
+disabled, which the abstract Liberty cannot tell.
+
+A macro clock pin loads 25 fF. The kit's largest clock gate gives about
+80 ps of slew into it at TT, against the 60 ps that sign-off allows, so each
+gate drives its macro through a clock buffer placed beside it. The gate's
+setup check falls at its own clock pin, ahead of the macro's by the gate and
+the buffer. Where an enable misses it, the enable is to be computed one
+cycle ahead from registered state, never covered by an exception.
+
+The SRAM gates' enables come from the access logic, some of it on the
+accumulator's gated clock. This is the one exception to the rule that a
+gate's enable comes from a register on the ungated clock, and it is safe
+because no register sits behind these gates. They need no reset term, since
+the macros hold no reset state and no reset writes them.
+
 Timing budget
 -------------
 
@@ -860,3 +909,11 @@ die is 295.92 x 147.96 um and the core 291.60 x 145.80 um, which gives a
 starting utilization of 45.95% with every flop counted as its scan flop.
 A later RTL change needs a reason from a report, a review or a failing
 test.
+
+The RTL changed once after freeze, at commit 9fba411, for a figure of the
+power report: release 1.2 drew 84.4 mW against the goal of 42 mW, and 47.4 mW
+of it was the SRAM clock pins switching in idle cycles (R19). That commit adds
+the 16 SRAM clock gates and the results buffers' ``scan_en`` input, and
+nothing else. The RTL is frozen again at it. The outline stays as frozen
+first, which makes the starting utilization 46.01% with the gates' netlist,
+and the ECO patches apply to it unchanged.

@@ -44,7 +44,7 @@ The tree stage now sets the macro clock's schedule at the gated pins:
 - A branch climbs the tree until its macros come at or ahead of the
   target, and is then delayed a ``BUFx2`` at a time until it lies within
   5 ps of it.
-- The lead is 45 ps at SS on the extracted layout. The stage's placement
+- The lead aimed at is 45 ps at SS on the extracted layout. The stage's placement
   estimate reads the long arms slower than the extraction: two trials
   with a target of 45 and 40 ps in the estimate gave 47 to 67 ps on the
   extracted layout, 13 to 22 ps more, and 85.2 and 81.7 ps of skew. The
