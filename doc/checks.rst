@@ -123,9 +123,10 @@ at its LEF size, except that a plain flop counts at the size of its scan
 flop, because the flops are swapped after the floorplan. This is the cell
 area with scan flops of the synthesis figures.
 
-The floorplan rounds the core height up to whole rows and its width to
-whole sites at 2:1. At this size that moves the ratio by less than 0.2
-points, which the tolerance of 0.5 points allows. Counting the flops at
+The core keeps the 540 rows frozen with the RTL, and its width is whole
+sites at 2:1. The outline was sized from the first netlist, which gave
+45.95%, and the SRAM clock gates' netlist reads 46.01% on it, within the
+tolerance of 0.5 points. Counting the flops at
 their plain size would move it by about 1.8 points, which the tolerance
 catches.
 

@@ -354,9 +354,14 @@ branches along the band and up and down the macro pin channels. The trunk
 and branches route on M5 to M7 at double spacing (the kit's width table
 allows no width between the minimum and five times it). Each SRAM clock
 pin sits behind its own clock gate and a clock buffer (see Power). The two
-gates of a channel hang on the register tree through one branch buffer, and
-the macro clock pins are scheduled about 30 ps early, which helps hold at
-their inputs and setup on their reads within the 80 ps. Insertion delay and
+gates of a channel share one branch buffer, and the eight branches hang on a
+root buffer of their own beside the band buffer, so that their long arms do
+not slow the band. Each branch is tuned by delay buffers to reach its macros
+about 45 ps ahead of the mean register arrival at SS. The write data
+registers sit on early leaves, and the macros need 50 ps of hold, so a
+smaller lead left them clocked after the registers that feed them at FF and
+cost 599 hold buffers (R20). The lead costs nothing on the reads, which had
+over 550 ps of setup slack. Insertion delay and
 skew count every sink, the gated macro pins included.
 ``pclk`` has a small tree in the north-east.
 
