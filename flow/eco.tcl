@@ -23,11 +23,21 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set markers [marker_count $::env(IN).drc.rpt]
 set reroute [expr {$markers > 0}]
-puts [format "Routed: setup %.1f ps, hold %.1f ps, %d router markers" $setup_slack $hold_slack $markers]
+scan_enable_free 1
+set slew_ratio [sta::max_slew_check_slack_limit]
+scan_enable_free 0
+puts [format "Routed: setup %.1f ps, hold %.1f ps, worst slew slack %.1f%% of its limit, %d router markers" \
+  $setup_slack $hold_slack [expr {100 * $slew_ratio}] $markers]
 
-# Repair the misses and the thin hold margins, and route the changed nets again
-if {$setup_slack < 0 || $hold_slack < $eco_hold_margin} {
+# Repair the misses, the thin hold and slew margins, and route the changed nets again
+set slew_repair [expr {$slew_ratio < $slew_margin / 100.0}]
+if {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $slew_repair} {
   global_route -start_incremental
+  if {$slew_repair} {
+    scan_enable_free 1
+    repair_design -slew_margin $slew_margin
+    scan_enable_free 0
+  }
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin 0
   }

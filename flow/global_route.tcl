@@ -20,7 +20,9 @@ report_worst_slack -min
 
 # Repair what the routes broke, and route the changes
 global_route -start_incremental
+scan_enable_free 1
 repair_design -slew_margin $slew_margin
+scan_enable_free 0
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -114,8 +114,11 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 buffer_ports -inputs -outputs
 
 # Repair slew, load and fanout, then legalize
+# Lift the case analysis on scan_en meanwhile, which would leave its tree without slews.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Repair setup at the slow corner

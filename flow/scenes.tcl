@@ -44,3 +44,17 @@ set_mode [lindex $modes 0]
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
+
+# Lift or restore the case analysis on scan_en in every mode
+# Both modes hold scan_en constant, so the timer gives its tree no slews and repair never sees them, while sign-off checks them.
+proc scan_enable_free {free} {
+  foreach mode $::modes {
+    set_mode $mode
+    if {$free} {
+      unset_case_analysis [get_ports scan_en]
+    } else {
+      set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+    }
+  }
+  set_mode [lindex $::modes 0]
+}
