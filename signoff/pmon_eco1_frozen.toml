@@ -5,57 +5,48 @@
 start = "build/pnr/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "_069410_",
-  "_069412_",
-  "_086536_",
-  "_097915_",
-  "_097953_",
-  "_098475_",
-  "_098476_",
-  "_105244_",
-  "_105247_",
-  "_105351_",
-  "_105352_",
-  "_105353_",
-  "_105354_",
-  "_105355_",
-  "_109229_",
-  "_109230_",
-  "_109234_",
-  "_111151_",
-  "_111168_",
-  "_111170_",
-  "_111173_",
-  "_111174_",
-  "_111175_",
-  "_111176_",
-  "_111177_",
-  "_111178_",
-  "_111179_",
-  "_111180_",
-  "_111181_",
-  "_111182_",
-  "_111183_",
-  "_111239_",
-  "_111240_",
-  "_111241_",
-  "_111242_",
-  "_111243_",
-  "_111244_",
-  "_111245_",
-  "_113776_",
-  "_113777_",
-  "_113778_",
-  "_113779_",
-  "_113780_",
-  "_113781_",
-  "_113787_",
-  "_113788_",
-  "_113789_",
-  "_113790_",
-  "_113791_",
-  "_113792_",
-  "_113793_",
-  "_113794_",
+  "_087502_",
+  "_087656_",
+  "_087657_",
+  "_087658_",
+  "_087659_",
+  "_087660_",
+  "_087661_",
+  "_087662_",
+  "_087663_",
+  "_087664_",
+  "_087665_",
+  "_087666_",
+  "_087667_",
+  "_087668_",
+  "_099291_",
+  "_099292_",
+  "_099293_",
+  "_100736_",
+  "_100737_",
+  "_100738_",
+  "_109279_",
+  "_109280_",
+  "_114161_",
+  "_114170_",
+  "_114171_",
+  "_114172_",
+  "_114173_",
+  "_114316_",
+  "_114317_",
+  "_114318_",
+  "_114319_",
+  "_114320_",
+  "_114321_",
+  "_114322_",
+  "_114323_",
+  "_114324_",
+  "_114325_",
+  "_114326_",
+  "_114327_",
+  "_114328_",
+  "_114510_",
+  "_114511_",
+  "_114512_",
 ]
-reason = "the 52 removed cells are the dead gates and buffers of the replaced fan-in cones, swept after the new cones took over their registers' data pins; the 0 added flops are the ECO's new registers, placed on existing clock leaves, which the clock tree item counts as added sinks"
+reason = "the 43 removed cells are the dead gates and buffers of the replaced fan-in cones, swept after the new cones took over their registers' data pins; the 0 added flops are the ECO's new registers, placed on existing clock leaves, which the clock tree item counts as added sinks"

@@ -5,11 +5,11 @@
 start = "build/pnr/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "_084546_",
-  "_099520_",
-  "_099521_",
-  "_107213_",
-  "_107214_",
+  "_082602_",
+  "_101359_",
+  "_101361_",
+  "_109218_",
+  "_109219_",
   "u_regs.events[5]$_SDFF_PP0_",
   "u_regs.status_saturation$_SDFFE_PP0P_",
 ]
