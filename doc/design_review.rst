@@ -8,7 +8,8 @@ second review checked the revised plan against the requirements by reading
 alone, and its findings are SR-1 to SR-6. The first full pass through
 layout was reviewed in the same way (FP-1 to FP-8), and so was the ECO plan
 (ECO-1 to ECO-9). Release 1.0 was reviewed by reading what it holds
-(REL-1 to REL-8).
+(REL-1 to REL-8), and the plan for power recovery the same way (PW-1 to
+PW-6).
 
 The fixes below are in *Manitou-PMON specification* or in the interface,
 arithmetic and units documents. The last column names the test or run
@@ -334,9 +335,14 @@ written for each finding. Whether it passes is stated in the runs table.
      - 1,394 of the 2,235 hold buffers end at SRAM inputs, some repaired far
        past need (``wd_in[51]`` at +87.8 ps at FF), cause not traced.
      - moderate
-     - Left open for a later power and area job (macro clock schedule,
-       repair margin at global route against the extracted figure).
-     - open; figures from R08
+     - Traced on release 1.2 (599 of 1,535): the macros were clocked 2 to
+       28 ps after their write data registers at FF. The tree stage now
+       hangs the SRAM branches on their own root buffer and tunes them to
+       a 45 ps lead. 241 of the 246 pins still buffered would meet the
+       margin without them on the extracted layout; that part, global
+       routing's estimate, stays open.
+     - R20 (``scripts/hold_buffers.py``, ``scripts/hold_trace.tcl``): 260
+       SRAM-input and 794 hold buffers in all on the base
    * - REL-3
      - No record showed which paths set the setup and hold slack.
      - moderate
@@ -388,3 +394,59 @@ written for each finding. Whether it passes is stated in the runs table.
        the ECO notes and the plan say so.
      - ``signoff/pmon_eco1.toml``, ``pmon_eco2.toml``,
        ``pmon_eco2_alone.toml``; ``equiv`` in R15
+   * - PW-1
+     - A macro clock pin loads 25 fF, and even the kit's largest clock gate
+       gives about 80 ps of clock slew into it at TT, against the 60 ps
+       that sign-off allows.
+     - serious
+     - Each SRAM gate drives its macro through a clock buffer placed at the
+       clock pin. The tree stage finds the macro clock pins behind their
+       gates and stops if any of the 16 is missing.
+     - sign-off ``clocks`` and ``electrical`` on every level (R21);
+       ``make check-tree-fails`` (the stop, on a copy with one macro clock
+       pin on ``clk_core``)
+   * - PW-2
+     - A bank's three macros stand in three channels, so one gate for a
+       bank would need 47 um arms and about 27 ps between its near and far
+       macro.
+     - moderate
+     - One gate a macro, each in its own macro's channel, the three of a
+       bank on the bank's chip enable.
+     - the floorplan check's ``sram_gate_count`` and
+       ``sram_gate_channel_faults`` rows; ``make check-gate-fails`` (one
+       gate moved out of its channel); the own clock tree check's skew
+       over every sink, macro pins included
+   * - PW-3
+     - A results buffer's two macros have separate enables, so one gate on
+       the low macro's enable would leave writes of bins 256 to 511
+       without a clock edge.
+     - moderate
+     - One gate for each results macro, on that macro's own enable.
+     - unit bench ``results_gates_tb`` (writes and reads in both halves
+       after an idle stretch, bins 255 and 256 back to back, a window read
+       beside writes, each check seen to fail on a broken copy) and
+       ``bank_gates_tb``; the top-level bench's results window
+   * - PW-4
+     - ``pmon_eco2_alone``, which ships if ECO 1 is not approved, was left
+       out of the rebuild and never ran power.
+     - moderate
+     - It is rebuilt with the other levels, with its reference netlist and
+       its [frozen] table, and runs its sign-off subset with power.
+     - R21
+   * - PW-5
+     - The power estimate took 5% SRAM activity, where a one-frame window
+       gives 1.95%.
+     - minor
+     - The plan takes the activity from the measured workload (1.94%,
+       R19) and estimates 37.9 mW with the gates.
+     - R19 (before) and R21 (after), power by unit
+   * - PW-6
+     - The SRAM gates' enables come from access logic, partly on the
+       accumulator's gated clock, against the rule that a gate's enable
+       comes from an ungated register.
+     - minor
+     - The plan (section "Power") and the units document name the
+       exception, which is safe because no register sits behind these
+       gates.
+     - the four-state reset check with the gates idle and open (enables
+       known after reset)

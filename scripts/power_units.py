@@ -14,7 +14,7 @@ GROUPS = [
     ("hold buffers", None),
     ("fill and taps", re.compile(r"^(FILLER|TAPCELL|DECAP)")),
 ]
-TREE = re.compile(r"^(clkbuf_|clk_core_root|clk_core_band|clkload)")
+TREE = re.compile(r"^(clkbuf_|clkdelay_|clk_core_root|clk_core_band|clk_core_macro|clkload)")
 HOLD = re.compile(r"^hold\d+$")
 SRAM_GATE = re.compile(r"\.u_gate_sram_")
 REPAIR = re.compile(r"^(rebuffer|remap|split|input|output|place|wire|max_cap|max_length|fanout|load_slew|gate_clone)\w*\d+$")
