@@ -95,13 +95,13 @@ corner per session, with the block's derates averaged out:
      - TT
      - FF
    * - ``clk_core`` mean arrival at the registers
-     - 217.3 ps
-     - 168.4 ps
-     - 142.9 ps
+     - 227.3 ps
+     - 174.3 ps
+     - 146.9 ps
    * - ``pclk`` mean arrival at the registers
-     - 38.1 ps
-     - 30.2 ps
-     - 26.0 ps
+     - 38.6 ps
+     - 30.6 ps
+     - 26.5 ps
 
 The Liberty views give the same tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin, as a function of the slew at the
@@ -115,20 +115,22 @@ pin. At a 20 ps rising slew they read:
      - TT (min, max)
      - FF (min, max)
    * - ``clk_core``
-     - 188.1, 246.7 ps
-     - 146.6, 196.7 ps
-     - 124.3, 171.1 ps
+     - 179.9, 252.7 ps
+     - 143.1, 194.7 ps
+     - 123.3, 166.4 ps
    * - ``pclk``
-     - 41.0, 44.7 ps
-     - 32.6, 35.6 ps
-     - 28.0, 30.6 ps
+     - 41.4, 44.8 ps
+     - 33.1, 35.8 ps
+     - 28.5, 30.8 ps
 
-The spread of ``clk_core`` includes the 16 SRAM clock pins, which the tree
-clocks 19 to 35 ps ahead of the mean to help hold at their inputs. The
-project's own clock tree check (``make check-clock-tree``), which drives
-``clk_core`` from a BUFx4 and times the tree at SS without derates, reads an
-insertion delay of 263.4 ps, a mean of 242.9 ps and a skew of 55.6 ps over
-all 10,480 sinks (release 1.2). You should balance the chip's trees to the Liberty view
+The spread of ``clk_core`` includes the 16 SRAM clock pins. Since release
+1.3 each SRAM clock pin sits behind its own clock gate and a clock buffer,
+and the tree clocks the macros 36 to 54 ps ahead of the mean to help hold at
+their inputs. The project's own clock tree check (``make
+check-clock-tree``), which drives ``clk_core`` from a BUFx4 and times the
+tree at SS without derates, reads an insertion delay of 269.2 ps, a mean of
+255.2 ps and a skew of 68.0 ps over all 10,480 sinks, the gated macro pins
+included (release 1.3). You should balance the chip's trees to the Liberty view
 at the slew that your tree delivers, because that is what the view is timed
 against.
 
@@ -270,6 +272,14 @@ the revision that it tests, and never from the other revision.
 
 Power
 -----
+
+The block draws 37.6 mW on the workload run at 909 ps and TT (release 1.3,
+every level), against 84.4 mW in release 1.2. Since release 1.3 each SRAM's
+clock is gated inside the block, so a macro's clock pin switches only in
+the cycles where it is enabled (about 2% of them on the workload). The
+figure rests on the SRAMs' abstract Liberty, which charges a fixed energy
+on every clock edge, and on a fixed 1.2 mW a macro. It is an estimate: a
+real macro's draw while disabled is not known. Nothing changed at the ports.
 
 ``VDD`` and ``VSS`` are the M9 straps in the table above. Static IR drop
 inside the block is held to 3% of each rail at TT, from the M9 pins to the
