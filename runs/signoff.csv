@@ -1,37 +1,37 @@
 name,figure,value
 pmon,bench_latency_cycles,5249
 pmon,bench_pair_cycles,10
-pmon,cell_area_um2,10198.8
+pmon,cell_area_um2,10156.8
 pmon,core_area_um2,42515.3
 pmon,die_area_um2,43784.3
 pmon,excepted_endpoints,1064
 pmon,exceptions,9
-pmon,hold_slack_ns,0.007284
+pmon,hold_slack_ns,0.008221
 pmon,latency_over_sweep_cycles,129
 pmon,max_delays_ns,31.818
 pmon,period_ns,0.909
-pmon,power_mw,84.3689
-pmon,setup_slack_ns,0.024777
-pmon,synth_cells,64766
-pmon,timed_endpoints,44354
-pmon,wire_length_um,498651
+pmon,power_mw,37.5872
+pmon,setup_slack_ns,0.031366
+pmon,synth_cells,65146
+pmon,timed_endpoints,44386
+pmon,wire_length_um,496868
 pmon_eco1,bench_latency_cycles,5249
 pmon_eco1,bench_pair_cycles,10
-pmon_eco1,cell_area_um2,10201.9
+pmon_eco1,cell_area_um2,10158.5
 pmon_eco1,core_area_um2,42515.3
 pmon_eco1,die_area_um2,43784.3
-pmon_eco1,eco_changed_cells,142
+pmon_eco1,eco_changed_cells,104
 pmon_eco1,excepted_endpoints,1064
 pmon_eco1,exceptions,9
-pmon_eco1,hold_slack_ns,0.010282
+pmon_eco1,hold_slack_ns,0.008214
 pmon_eco1,latency_over_sweep_cycles,129
 pmon_eco1,max_delays_ns,31.818
 pmon_eco1,period_ns,0.909
-pmon_eco1,power_mw,84.3699
-pmon_eco1,setup_slack_ns,0.024779
-pmon_eco1,synth_cells,64865
-pmon_eco1,timed_endpoints,44354
-pmon_eco1,wire_length_um,499311
+pmon_eco1,power_mw,37.588
+pmon_eco1,setup_slack_ns,0.031364
+pmon_eco1,synth_cells,65246
+pmon_eco1,timed_endpoints,44386
+pmon_eco1,wire_length_um,497864
 pmon_eco2,bench_latency_cycles,5249
 pmon_eco2,bench_pair_cycles,10
 pmon_eco2,cell_area_um2,10203.6
