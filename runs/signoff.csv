@@ -34,18 +34,18 @@ pmon_eco1,timed_endpoints,44386
 pmon_eco1,wire_length_um,497864
 pmon_eco2,bench_latency_cycles,5249
 pmon_eco2,bench_pair_cycles,10
-pmon_eco2,cell_area_um2,10203.6
+pmon_eco2,cell_area_um2,10159.9
 pmon_eco2,core_area_um2,42515.3
 pmon_eco2,die_area_um2,43784.3
-pmon_eco2,eco_changed_cells,164
+pmon_eco2,eco_changed_cells,123
 pmon_eco2,excepted_endpoints,1068
 pmon_eco2,exceptions,9
-pmon_eco2,hold_slack_ns,0.010282
+pmon_eco2,hold_slack_ns,0.008259
 pmon_eco2,latency_over_sweep_cycles,129
 pmon_eco2,max_delays_ns,31.818
 pmon_eco2,period_ns,0.909
-pmon_eco2,power_mw,84.3747
-pmon_eco2,setup_slack_ns,0.024779
-pmon_eco2,synth_cells,64914
-pmon_eco2,timed_endpoints,44362
-pmon_eco2,wire_length_um,499948
+pmon_eco2,power_mw,37.5918
+pmon_eco2,setup_slack_ns,0.031419
+pmon_eco2,synth_cells,65290
+pmon_eco2,timed_endpoints,44394
+pmon_eco2,wire_length_um,498221
