@@ -282,3 +282,23 @@ Each run has a short record beside this file.
      -
      -
      - 10,199
+   * - R20 SRAM clock schedule: hold buffers at SRAM inputs traced and cut
+     - 9b1a7ff
+     - routing
+     - +24.0
+     - 0
+     - +8.6 (router)
+     - 0
+     - 0
+     -
+   * - R21 release 1.3: ``make signoff`` from a clean checkout with the
+       SRAM gates (base, ECO 1 and ECO 2 PASS, every own check PASS, 37.6 mW)
+       and the base's release run
+     - a5dcfb5
+     - sign-off
+     - +31.4
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 10,157 / 10,159 / 10,160
