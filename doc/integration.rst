@@ -283,11 +283,12 @@ real macro's draw while disabled is not known. Nothing changed at the ports.
 
 ``VDD`` and ``VSS`` are the M9 straps in the table above. Static IR drop
 inside the block is held to 3% of each rail at TT, from the M9 pins to the
-cells, with each SRAM counted at 1.2 mW. On the grid of release 1.2 the
-base's release run at commit 299e04b (R18) read 1.47% (10.3 mV) on VDD and
-1.27% (8.9 mV) on VSS on the workload's activity, both at a results SRAM's
-supply pins; the cells' worst is 1.07% and 0.80%. That figure is an
-estimate, because the SRAM views are typical only. The drop of
+cells, with each SRAM counted at 1.2 mW. In release 1.3 the clean-checkout
+``make signoff`` run of R21 read 0.74% (5.2 mV) on VDD and 0.88% (6.2 mV) on
+VSS on the workload's activity, both at clock buffers in the core, and the
+same on ``pmon_eco2``'s release run; release 1.2 read 1.47% and 1.27% at a
+results SRAM's supply pins (R18). That figure is an estimate, because the
+SRAM views are typical only. The drop of
 the chip grid up to the M9 pins adds to the block's share, so the chip's
 budget must leave room for both.
 
@@ -385,9 +386,9 @@ you must never mix the views of the two revisions.
 The views of ``pmon_eco2`` pass the same pin check as the base's. The
 ``PIN`` sections of the two LEF files were compared with ``diff`` and are
 equal, so only the obstructions differ (R12, and again on the views of
-R15 and R18). The mean clock arrival at the registers, which the port delays
-refer to, is the same within 0.1 ps (views of the clean-checkout ``make
-signoff`` of R18):
+R15, R18 and R21). The mean clock arrival at the registers, which the port
+delays refer to, is the same to 0.1 ps (views of the clean-checkout ``make
+signoff`` of R21, release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -396,16 +397,17 @@ signoff`` of R18):
      - ``pmon``
      - ``pmon_eco2``
    * - ``clk_core``, SS / TT / FF
-     - 217.3 / 168.4 / 142.9 ps
-     - 217.4 / 168.5 / 142.9 ps
+     - 227.3 / 174.3 / 146.9 ps
+     - 227.3 / 174.3 / 146.9 ps
    * - ``pclk``, SS / TT / FF
-     - 38.1 / 30.2 / 26.0 ps
-     - 38.2 / 30.2 / 26.0 ps
+     - 38.6 / 30.6 / 26.5 ps
+     - 38.6 / 30.6 / 26.5 ps
 
 The five worst setup paths at SS and hold paths at FF in ``func``, for
 ``pmon`` and ``pmon_eco2``, each with its start and end point, slack and
-launch and capture clock latency, are in run record R18 (section "Worst
-paths"), taken from the release runs by ``scripts/worst_paths.py``.
+launch and capture clock latency, are in run record R21 (section "Worst
+paths"), taken from the clean-checkout ``make signoff`` run by
+``scripts/worst_paths.py``.
 
 What you must provide
 ---------------------

@@ -293,7 +293,7 @@ Each run has a short record beside this file.
      -
    * - R21 release 1.3: ``make signoff`` from a clean checkout with the
        SRAM gates (base, ECO 1 and ECO 2 PASS, every own check PASS, 37.6 mW)
-       and the base's release run
+       and the release runs of all three levels
      - a5dcfb5
      - sign-off
      - +31.4

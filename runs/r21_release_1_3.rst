@@ -30,15 +30,42 @@ The brackets give the equivalence tool's words, where the file names the
 tool. The recorded figures are in ``runs/signoff.csv`` (158d248 for the
 base, 79e3a45 for the ECO levels).
 
+The views of ``pmon`` and ``pmon_eco2`` from this run: the ``PIN`` sections
+of the two LEF files, compared with ``diff``, are equal (294 pins). The mean
+clock arrival at the registers is 227.3 / 174.3 / 146.9 ps (``clk_core``) and
+38.6 / 30.6 / 26.5 ps (``pclk``) at SS / TT / FF on both levels, each
+corner's model written in a session of its own.
+
+The ECO revision's cone proof left 33 registers of the fit's closing
+multiplier undecided in this run. The working build, from the same inputs
+earlier the same day, left 49 (the same 33 and 16 more bits of
+``u_fit.u_multiplier.high_q``): each proof has a time limit, so the count
+can differ from run to run with the machine's load. The two reference
+netlists differ only in the header line that gives the count, since an
+undecided register keeps its start cone as a proved one does.
+
 Release runs
 ------------
 
 ``signoff run signoff/pmon.toml --release`` on the working build at
 158d248 passed: ``SIGNOFF PASS pmon: 29 passed``, ``record`` 18 of 18.
-The release runs of ``pmon_eco1`` and ``pmon_eco2`` were not run in this
-session: the clean run ended after the time left for them. Their clean
-``make signoff`` runs passed with the same figures, but release 1.3 is
-signed off by a release run on the base only.
+
+The ECO levels' release runs ran on the clean checkout's build above, its
+clone brought to commit 1671b9f (which changes no input of synthesis or
+layout, and adds the recorded figures): ``pmon_eco1`` with ``-j 7``,
+``pmon_eco2`` afterwards alone with ``-j 8``::
+
+    SIGNOFF PASS pmon_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed
+    figures: power_mw=37.588 setup_slack_ns=0.031364 hold_slack_ns=0.008214 eco_changed_cells=104
+    SIGNOFF PASS pmon_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed
+    figures: power_mw=37.592 setup_slack_ns=0.031419 hold_slack_ns=0.008259 eco_changed_cells=123
+
+A first ``pmon_eco2`` run, beside ``pmon_eco1`` with ``-j 7`` each, was
+killed by the kernel when the machine (47 GB) ran out of memory, after its
+``bench`` check. It gave no verdict and is not counted; ``pmon_eco1`` ran
+on to the end.
 
 ``pmon_eco2_alone`` ran its sign-off subset with power on the working
 build (``--only lock,equiv,frozen,routing,rtl,power``): all six PASS,
@@ -145,13 +172,31 @@ Base, clean run (``scripts/worst_paths.py``)::
            9.6     151.5      175.8  train_data[42] (input) -> u_ingress.in_data[42]$_DFF_P_
            9.8     151.5      175.7  train_data[65] (input) -> u_ingress.in_data[65]$_DFF_P_
 
-The ECO revision's worst paths were not extracted here; its recorded
-worst setup and hold are +31.4 and +8.3 ps.
+ECO revision (``pmon_eco2``), same clean run::
+
+    setup at SS, mode func, group clk_core
+      slack ps launch ps capture ps  start point -> end point
+          31.4     265.5      225.1  u_backend.u_cordic.g_stage[7].x_q[16]$_DFF_P_ -> u_backend.u_cordic.g_stage[8].x_q[25]$_DFF_P_
+          31.6     259.4      222.9  u_backend.u_sqrt.g_stage[8].partial_q[6]$_DFF_P_ -> u_backend.u_q[10]$_DFF_P_
+          32.8     269.1      228.0  u_backend.u_cordic.g_stage[5].x_q[12]$_DFF_P_ -> u_backend.u_cordic.g_stage[6].y_q[9]$_DFF_P_
+          33.1     268.7      227.8  u_backend.u_cordic.g_stage[4].x_q[10]$_DFF_P_ -> u_backend.u_cordic.g_stage[5].y_q[37]$_DFF_P_
+          33.3     265.5      225.5  u_backend.u_cordic.g_stage[7].x_q[16]$_DFF_P_ -> u_backend.u_cordic.g_stage[8].x_q[10]$_DFF_P_
+    hold at FF, mode func, group clk_core
+      slack ps launch ps capture ps  start point -> end point
+           8.3     153.1      180.8  u_fit.u_multiplier.high_q[3]$_DFF_P_ -> u_backend.u_hold_tag.entry[6][19]$_DFFE_PP_
+          10.7     153.7      176.6  train_data[64] (input) -> u_ingress.in_data[64]$_DFF_P_
+          10.9     153.7      167.2  train_data[71] (input) -> u_ingress.in_data[71]$_DFF_P_
+          11.1     149.9      181.4  u_ingress.window_set$_DFFE_PP_ -> u_banks.sweep_frame_error$_DFFE_PP_
+          11.5     148.0      173.4  u_backend.l2_re_q[9]$_DFF_P_ -> u_backend.l2_re_q[15]$_DFF_P_
+
+The setup list is the base's within 0.1 ps. The hold list's first path is
+the base's; below it, the input paths' reference clock arrives 2.2 ps later
+than in the base, and the paths from ``train_data`` gain about 2 ps. Which
+cells of the ECO's rerouted nets move that clock arrival was not traced.
 
 Not done or open
 ----------------
 
-- Release runs of ``pmon_eco1`` and ``pmon_eco2`` (see above).
 - The mutant draw is that of R07 and its survivors are the same eight;
   none lies in the SRAM gates, which the unit benches cover.
 - 241 of the 246 SRAM input pins with hold buffers in R20's count would
