@@ -18,7 +18,13 @@ CELLS_FLOORPLAN_DEF ?= $(CHECK_LAYOUT_DIR)/1_floorplan.def
 SCAN_BREAK ?= 2 5 300
 RESET_CUT ?= u_apb.pready
 
-.PHONY: check-scan check-scan-fails check-reset check-reset-fails check-cells check-cells-fails
+# One bench test on an ECO netlist, with the bench and cases of that level's
+# patched sources
+ECO_BENCH_NETLIST ?=
+ECO_BENCH_SOURCES ?=
+ECO_BENCH_TEST ?= saturation_irq
+
+.PHONY: check-scan check-scan-fails check-reset check-reset-fails check-cells check-cells-fails check-eco-bench
 
 # Fail unless a file is there: $(call need_file,PATH,CHECK)
 need_file = test -f $(1) || { echo "$(2): FAIL, $(1) is missing"; exit 1; }
@@ -122,3 +128,28 @@ check-cells-fails:
 	    if [ $$status -eq 0 ]; then echo "cells: the broken copy passed"; exit 1; fi; \
 	    grep -qE '^cells: start_utilization_pct .* FAIL$$' $(CHECKS_DIR)/cells-broken/utilization.log || { echo "cells: failed for another reason"; exit 1; }
 	@echo "cells: both broken copies failed, as they must"
+
+# Run one bench test on a netlist, showing the bench's lines as they come.
+# Only the bench's pass line with a clean exit passes.
+ECO_BENCH_DIR := $(CHECKS_DIR)/eco-bench
+ECO_BENCH_LOG := $(ECO_BENCH_DIR)/$(ECO_BENCH_TEST).log
+
+check-eco-bench: SHELL := /bin/bash
+check-eco-bench:
+	@test -n "$(ECO_BENCH_NETLIST)" || { echo "eco bench: FAIL, ECO_BENCH_NETLIST is not set"; exit 1; }
+	@test -n "$(ECO_BENCH_SOURCES)" || { echo "eco bench: FAIL, ECO_BENCH_SOURCES is not set"; exit 1; }
+	@$(call need_file,$(ECO_BENCH_NETLIST),eco bench)
+	@$(call need_file,$(ECO_BENCH_SOURCES)/tb/pmon_tb.sv,eco bench)
+	@test -d $(ECO_BENCH_SOURCES)/tests/cases || { echo "eco bench: FAIL, $(ECO_BENCH_SOURCES)/tests/cases is missing"; exit 1; }
+	@mkdir -p $(ECO_BENCH_DIR)
+	@$(call cell_models,$(ECO_BENCH_NETLIST),$(ECO_BENCH_DIR))
+	@echo "eco bench: test $(ECO_BENCH_TEST) on $(ECO_BENCH_NETLIST), log in $(ECO_BENCH_LOG)"
+	@rm -f $(ECO_BENCH_LOG); touch $(ECO_BENCH_LOG); start=$$SECONDS; \
+	    ( $(call simulate_netlist,$(ECO_BENCH_NETLIST),$(ECO_BENCH_DIR),$(ECO_BENCH_SOURCES)/tb/pmon_tb.sv,pmon_tb,$(ECO_BENCH_LOG),+test=$(ECO_BENCH_TEST) +cases=$(ECO_BENCH_SOURCES)/tests/cases) ) & \
+	    simulation=$$!; \
+	    tail -n +1 -f --pid=$$simulation $(ECO_BENCH_LOG) | grep --line-buffered -vE '^record [0-9]+ at'; \
+	    status=0; wait $$simulation || status=$$?; \
+	    echo "eco bench: simulator exit $$status after $$((SECONDS - start)) s"; \
+	    [ $$status -eq 0 ] && grep -q '^test $(ECO_BENCH_TEST) passed' $(ECO_BENCH_LOG) && grep -q '^BENCH PASS$$' $(ECO_BENCH_LOG) \
+	    || { echo "eco bench: FAIL"; exit 1; }; \
+	    echo "eco bench: PASS"

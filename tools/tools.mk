@@ -67,6 +67,10 @@ define run_eco_synth
 	@grep -E '^synth:|FLOW-04[0-2]|FLOW-063|^Warning' $(1)/synth.log || true
 endef
 
+# Command that maps a small netlist on the spare cells' functions; the output,
+# input, top module and the functions to bar follow it
+SPARE_MAPPER := gatesyn tools/spare_map.tcl
+
 .PHONY: synth synth-sweep equivalence-synth equivalence-placed tools-present FORCE
 
 # Check that the four tools are installed
@@ -111,7 +115,7 @@ equivalence-synth: $(SYNTH_NETLIST)
 
 # Equivalence of an ECO level's final netlist with its patched RTL, guided by
 # the stages of the level's own synthesis
-ECO_EQUIVALENCE_LEVELS := pmon_eco1 pmon_eco2 pmon_eco2_alone
+ECO_EQUIVALENCE_LEVELS := pmon_eco1 pmon_eco2 pmon_eco2_alone pmon_eco3
 # The checker's search depends on the thread count: the ECO 2 proof ended in
 # 30 minutes at 3 threads and stopped without an answer after an hour at 4,
 # so these targets pin 3
