@@ -12,7 +12,7 @@ echo "refresh: copying the sources to $work"
 mkdir "$work/base"
 cp -r rtl tb model scripts tests design.json "$work/base/"
 previous=base
-for name in bench_cases eco1 eco2; do
+for name in bench_cases eco1 eco2 eco3; do
     cp -r "$work/$previous" "$work/$name"
     echo "refresh: applying eco/$name.patch"
     patch -p1 --batch --forward --no-backup-if-mismatch -d "$work/$name" -i "$root/eco/$name.patch" | sed 's/^/  /'
@@ -40,6 +40,7 @@ write_patch() {
 write_patch base bench_cases a b bench_cases
 write_patch bench_cases eco1 a b eco1
 write_patch eco1 eco2 b c eco2
+write_patch eco2 eco3 c d eco3
 
 # ECO 2 must also stand on the base alone
 cp -r bench_cases eco2_alone

@@ -18,6 +18,7 @@ LEVELS = {
     "pmon_eco1": ["bench_cases", "eco1"],
     "pmon_eco2": ["bench_cases", "eco1", "eco2"],
     "pmon_eco2_alone": ["bench_cases", "eco2"],
+    "pmon_eco3": ["bench_cases", "eco1", "eco2", "eco3"],
 }
 
 
