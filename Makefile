@@ -251,8 +251,8 @@ include eco/eco.mk
 
 # Reference model and testbench of each ECO level's patched copy
 .PHONY: eco-test signoff
-eco-test: $(ECO_DIR)/pmon_eco1/src/.eco_sources $(ECO_DIR)/pmon_eco2/src/.eco_sources
-	@for level in pmon_eco1 pmon_eco2; do \
+eco-test: $(ECO_DIR)/pmon_eco1/src/.eco_sources $(ECO_DIR)/pmon_eco2/src/.eco_sources $(ECO_DIR)/pmon_eco3/src/.eco_sources
+	@for level in pmon_eco1 pmon_eco2 pmon_eco3; do \
 	    echo "test: reference model of $$level"; \
 	    (cd $(ECO_DIR)/$$level/src/model && python3 -m pytest -q -p no:cacheprovider) || exit 1; \
 	    echo "test: sign-off bench of $$level"; \
@@ -262,9 +262,9 @@ eco-test: $(ECO_DIR)/pmon_eco1/src/.eco_sources $(ECO_DIR)/pmon_eco2/src/.eco_so
 # Sign-off: every level rebuilt from the sources to GDS with its views, the
 # sign-off command on each level, the own checks on each final layout, and
 # the own proofs of the ECO levels' reference netlists
-SIGNOFF_LEVELS ?= pmon pmon_eco1 pmon_eco2
+SIGNOFF_LEVELS ?= pmon pmon_eco1 pmon_eco2 pmon_eco3
 SIGNOFF_JOBS ?= 8
-signoff: final eco views $(ECO_DIR)/pmon_eco1/reference.v $(ECO_DIR)/pmon_eco2/reference.v
+signoff: final eco eco-metal views $(ECO_DIR)/pmon_eco1/reference.v $(ECO_DIR)/pmon_eco2/reference.v $(ECO_DIR)/pmon_eco3/reference.v
 	@for level in pmon_eco1 pmon_eco2; do \
 	    python3 scripts/eco_frozen.py --check --start $(LAYOUT_DIR)/12_final.def --final $(ECO_DIR)/$$level/final.def \
 	        --level $$level --out signoff/$${level}_frozen.toml || exit 1; \

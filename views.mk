@@ -1,7 +1,7 @@
 # Hand-off views
 
 VIEWS_DIR := build/views
-VIEW_LEVELS ?= pmon pmon_eco2
+VIEW_LEVELS ?= pmon pmon_eco2 pmon_eco3
 VIEW_THREADS ?= 2
 VIEW_SDC := constraints/pmon.sdc
 VIEW_COMMON := flow/views.tcl flow/settings.tcl $(VIEW_SDC)
@@ -9,12 +9,19 @@ VIEW_COMMON := flow/views.tcl flow/settings.tcl $(VIEW_SDC)
 # Final layout of each level, as a path without its extension
 pmon_layout := build/pnr/12_final
 pmon_eco2_layout := build/eco/pmon_eco2/final
+pmon_eco3_layout := build/eco/pmon_eco3/final
 
 view_lowercase = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 .PHONY: views check-views-fails $(foreach level,$(VIEW_LEVELS),views-$(level) check-views-$(level))
 
-views: $(foreach level,$(or $(LEVEL),$(VIEW_LEVELS)),views-$(level))
+views: $(foreach level,$(or $(LEVEL),$(VIEW_LEVELS)),views-$(level)) $(if $(LEVEL),,check-views-same-pins)
+
+# The metal-only revision keeps the pins of the one it changes, shape for shape
+.PHONY: check-views-same-pins
+check-views-same-pins: $(VIEWS_DIR)/pmon_eco2/pmon.lef $(VIEWS_DIR)/pmon_eco3/pmon.lef
+	@echo "check: LEF pins of pmon_eco3 against pmon_eco2"
+	@python3 scripts/check_views.py --same-pins $^
 
 # Run one view session in the router: $(call run_view,LEVEL,LOG_NAME,SCRIPT,SETTINGS)
 define run_view
@@ -99,3 +106,18 @@ check-views-fails: $(VIEWS_pmon)
 	    grep -q '^    sum_valid is output in the first view and input in the second$$' $(VIEWS_DIR)/broken/liberty.log \
 	        || { echo "check: the Liberty copy failed for another reason"; exit 1; }
 	@echo "check: both damaged copies failed, as they must"
+
+# The pin comparison must fail on a copy of the pmon_eco3 LEF with the first pin's shape moved
+.PHONY: check-views-same-pins-fails
+check-views-same-pins-fails: $(VIEWS_DIR)/pmon_eco2/pmon.lef $(VIEWS_DIR)/pmon_eco3/pmon.lef
+	@echo "check: LEF pins against a copy with one pin shape moved, which must fail"
+	@mkdir -p $(VIEWS_DIR)/pins_damaged
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    start = re.search(r"^\s*PIN ", text, re.M).start(); match = re.compile(r"RECT\s+([0-9.]+)").search(text, start); \
+	    moved = f"RECT {float(match.group(1)) + 0.144:.3f}"; open(sys.argv[2], "w").write(text[:match.start()] + moved + text[match.end():])' \
+	    $(VIEWS_DIR)/pmon_eco3/pmon.lef $(VIEWS_DIR)/pins_damaged/pmon.lef
+	@status=0; python3 scripts/check_views.py --same-pins $(VIEWS_DIR)/pmon_eco2/pmon.lef $(VIEWS_DIR)/pins_damaged/pmon.lef \
+	    > $(VIEWS_DIR)/pins_damaged/check.log 2>&1 || status=$$?; cat $(VIEWS_DIR)/pins_damaged/check.log; \
+	    if [ $$status -eq 0 ]; then echo "check: the moved pin passed"; exit 1; fi; \
+	    grep -q 'PIN sections differ' $(VIEWS_DIR)/pins_damaged/check.log || { echo "check: failed for another reason"; exit 1; }; \
+	    echo "check: the moved pin failed, as it must"

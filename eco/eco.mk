@@ -1,7 +1,8 @@
 # ECO levels
 
 ECO_DIR := build/eco
-ECO_LEVELS := pmon_eco1 pmon_eco2 pmon_eco2_alone
+ECO_LEVELS := pmon_eco1 pmon_eco2 pmon_eco2_alone pmon_eco3
+ECO_LAYOUT_LEVELS := pmon_eco1 pmon_eco2 pmon_eco2_alone
 ECO_BASE_LAYOUT_NETLIST := build/pnr/12_final.v
 ECO1_FINAL_NETLIST ?= $(ECO_DIR)/pmon_eco1/final.v
 
@@ -16,12 +17,15 @@ pmon_eco2_base_netlist := $(ECO_DIR)/pmon_eco1/reference.v
 pmon_eco2_layout_netlist := $(ECO1_FINAL_NETLIST)
 pmon_eco2_alone_base_netlist := $(SYNTH_NETLIST)
 pmon_eco2_alone_layout_netlist := $(ECO_BASE_LAYOUT_NETLIST)
+pmon_eco3_base_netlist := $(ECO_DIR)/pmon_eco2/reference.v
+pmon_eco3_layout_netlist := $(ECO_DIR)/pmon_eco2/final.v
 
 # Synthesis that a level's operators are built like
 # The patched synthesis is only the source of the changed registers' cones.
 # The second ECO's is built like the first one's, as in release 1.0, so that
 # the cones and the layout stay those of that release.
 pmon_eco2_synth_like := $(ECO_DIR)/pmon_eco1/synth
+pmon_eco3_synth_like := $(ECO_DIR)/pmon_eco1/synth
 
 .PHONY: eco-synth eco-cone eco-reference eco-cone-fails eco-cone-check-fails $(foreach level,$(ECO_LEVELS),eco-synth-$(level) eco-cone-$(level) eco-reference-$(level))
 
@@ -137,10 +141,10 @@ pmon_eco2_alone_start := $(LAYOUT_DIR)/12_final
 pmon_eco2_alone_start_chains := $(LAYOUT_DIR)/8_cts.chains
 ECO_LAYOUT_INPUTS := flow/eco_apply.tcl flow/eco_place.tcl flow/scenes.tcl flow/constraints.tcl $(FLOW_COMMON) $(SDC)
 
-.PHONY: eco eco-layout $(foreach level,$(ECO_LEVELS),eco-layout-$(level))
+.PHONY: eco eco-layout $(foreach level,$(ECO_LAYOUT_LEVELS),eco-layout-$(level))
 
 eco: $(ECO_DIR)/pmon_eco1/final.gds $(ECO_DIR)/pmon_eco2/final.gds
-eco-layout: $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/final.gds)
+eco-layout: $(foreach level,$(ECO_LAYOUT_LEVELS),$(ECO_DIR)/$(level)/final.gds)
 
 define eco_layout_rules
 
@@ -162,4 +166,115 @@ $(ECO_DIR)/$(1)/final.gds: $(ECO_DIR)/$(1)/final.odb flow/stream.py
 
 eco-layout-$(1): $(ECO_DIR)/$(1)/final.gds
 endef
-$(foreach level,$(ECO_LEVELS),$(eval $(call eco_layout_rules,$(level))))
+$(foreach level,$(ECO_LAYOUT_LEVELS),$(eval $(call eco_layout_rules,$(level))))
+
+# Metal-only ECO 3 on the taped-out pmon_eco2
+# The routed start is rebuilt by make, so its placement must equal the
+# committed fingerprint of the released layout before any metal is changed.
+ECO3_DIR := $(ECO_DIR)/pmon_eco3
+ECO3_START := $(ECO_DIR)/pmon_eco2/final
+ECO3_FINGERPRINT := eco/pmon_eco2.fingerprint
+ECO3_METAL_INPUTS := flow/eco_metal.tcl flow/eco_place.tcl flow/scenes.tcl flow/constraints.tcl $(FLOW_COMMON) $(SDC)
+
+.PHONY: eco-metal eco-fingerprint eco-fingerprint-fails eco-metal-no-spare-fails eco-metal-check-fails
+
+eco-metal: $(ECO3_DIR)/final.gds
+
+eco-fingerprint: $(ECO3_START).def scripts/eco_fingerprint.py $(ECO3_FINGERPRINT)
+	@python3 scripts/eco_fingerprint.py --def $(ECO3_START).def --check $(ECO3_FINGERPRINT)
+
+# The metal-only layout itself must keep every instance of the taped-out start
+.PHONY: eco-fingerprint-final
+eco-fingerprint-final:
+	@test -f $(ECO3_DIR)/final.def || { echo "fingerprint: FAIL, no layout at $(ECO3_DIR)/final.def"; exit 1; }
+	@python3 scripts/eco_fingerprint.py --def $(ECO3_DIR)/final.def --check $(ECO3_FINGERPRINT)
+
+# Form the difference logic on the start's nets, map it on the spares'
+# functions and check it against the patched synthesis
+$(ECO3_DIR)/metal.json: scripts/eco_metal.py scripts/eco_cone.py scripts/eco_fingerprint.py tools/spare_map.tcl \
+        $(ECO3_FINGERPRINT) $(ECO3_DIR)/cone.json $(ECO3_DIR)/synth/pmon.v $(ECO3_START).def $(ECO3_START).v
+	@python3 scripts/eco_fingerprint.py --def $(ECO3_START).def --check $(ECO3_FINGERPRINT)
+	@echo "eco: difference logic of pmon_eco3, log in $(ECO3_DIR)/metal.log"
+	@rm -rf $(ECO3_DIR)/metal
+	@python3 scripts/eco_metal.py --layout $(ECO3_START).v --start-def $(ECO3_START).def \
+	    --patched $(ECO3_DIR)/synth/pmon.v --cone $(ECO3_DIR)/cone.json --libraries $(ECO3_DIR)/synth/libraries.txt \
+	    --out $(ECO3_DIR)/metal --mapper "$(SPARE_MAPPER)" > $(ECO3_DIR)/metal.log 2>&1 \
+	    || { tail -20 $(ECO3_DIR)/metal.log; exit 1; }
+	@grep -E '^eco_metal: (role|free|mapping|check|mapped|PASS)' $(ECO3_DIR)/metal.log
+	@cp $(ECO3_DIR)/metal/metal.json $@
+
+# Rerun the edit only when an input's content changes
+$(ECO3_DIR)/final.hash: FORCE $(ECO3_DIR)/metal.json $(ECO3_START).odb
+	@sha256sum $(ECO3_METAL_INPUTS) $(ECO3_DIR)/metal.json $(ECO3_START).odb $(ECO3_START).chains > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO3_DIR)/final.odb: $(ECO3_DIR)/final.hash
+	@echo "eco: pmon_eco3 on $(ECO3_START).odb, metal layers only, log in $(ECO3_DIR)/final.log"
+	@IN=$(ECO3_START) OUT=$(ECO3_DIR)/final SDC=$(SDC) ECO_METAL=$(ECO3_DIR)/metal.json \
+	    ECO_CHAINS_IN=$(ECO3_START).chains ECO_CHAINS_OUT=$(ECO3_DIR)/final.chains \
+	    $(ROUTER_RUN) flow/eco_metal.tcl > $(ECO3_DIR)/final.log 2>&1 \
+	    || { rm -f $@; tail -30 $(ECO3_DIR)/final.log; echo "eco: pmon_eco3 FAILED"; exit 1; }
+	@grep -E '^ECO figure: (spares|tie|nets_rerouted|chain_1[234]_|setup_wns_ps_func_ss_after|hold_wns_ps_func_ff_after)' $(ECO3_DIR)/final.log
+	@python3 scripts/eco_fingerprint.py --def $(ECO3_DIR)/final.def --check $(ECO3_FINGERPRINT)
+
+$(ECO3_DIR)/final.gds: $(ECO3_DIR)/final.odb flow/stream.py
+	$(call stream_gds,$(ECO3_DIR)/final.def,$@,$(ECO3_DIR)/final_gds.log)
+
+# The fingerprint check must stop on a copy of the start with one cell moved
+eco-fingerprint-fails: $(ECO3_START).def
+	@echo "eco: fingerprint of a start copy with one cell moved by one site, which must stop"
+	@mkdir -p $(ECO_DIR)/fingerprint_damaged
+	@awk 'BEGIN { done = 0 } /^COMPONENTS/ { inside = 1 } \
+	    inside && !done && $$2 ~ /^u_regs\./ && match($$0, /\( [0-9]+ /) { \
+	        x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( [0-9]+ /, "( " (x + 54) " "); done = 1; \
+	        print "moved " $$2 > "/dev/stderr" } { print }' \
+	    $(ECO3_START).def > $(ECO_DIR)/fingerprint_damaged/final.def
+	@status=0; python3 scripts/eco_fingerprint.py --def $(ECO_DIR)/fingerprint_damaged/final.def --check $(ECO3_FINGERPRINT) \
+	    > $(ECO_DIR)/fingerprint_damaged/check.log 2>&1 || status=$$?; \
+	    cat $(ECO_DIR)/fingerprint_damaged/check.log; \
+	    if [ $$status -eq 0 ]; then echo "eco: the moved cell passed the fingerprint"; exit 1; fi; \
+	    grep -q 'differs from' $(ECO_DIR)/fingerprint_damaged/check.log || { echo "eco: stopped for another reason"; exit 1; }; \
+	    echo "eco: the fingerprint stopped the moved start, as it must"
+
+# The metal script must stop when a function has no spare left: a copy of
+# the difference logic asks for nine AO22, where the two clusters hold four
+eco-metal-no-spare-fails: $(ECO3_DIR)/metal.json $(ECO3_START).odb
+	@echo "eco: pmon_eco3 with more AO22 than the spares hold, which must stop"
+	@mkdir -p $(ECO_DIR)/metal_short
+	@python3 -c 'import json, sys; record = json.load(open(sys.argv[1])); \
+	    extra = [{"name": f"extra_{i}", "function": "AO22", "master": "AO22x1_ASAP7_75t_R", \
+	              "pins": {"A1": "enable_qn", "A2": "enable_qn", "B1": "enable_qn", "B2": "enable_qn", "Y": f"extra_{i}"}} for i in range(9)]; \
+	    record["cells"] += extra; json.dump(record, open(sys.argv[2], "w"), indent=1)' $(ECO3_DIR)/metal.json $(ECO_DIR)/metal_short/metal.json
+	@status=0; IN=$(ECO3_START) OUT=$(ECO_DIR)/metal_short/final SDC=$(SDC) ECO_METAL=$(ECO_DIR)/metal_short/metal.json \
+	    ECO_CHAINS_IN=$(ECO3_START).chains ECO_CHAINS_OUT=$(ECO_DIR)/metal_short/final.chains \
+	    $(ROUTER_RUN) flow/eco_metal.tcl > $(ECO_DIR)/metal_short/final.log 2>&1 || status=$$?; \
+	    grep -E 'FLW-009[0-9]|ERROR' $(ECO_DIR)/metal_short/final.log | tail -2; \
+	    if [ $$status -eq 0 ]; then echo "eco: the short spares passed"; exit 1; fi; \
+	    grep -q 'no free spare left for extra_' $(ECO_DIR)/metal_short/final.log || { echo "eco: stopped for another reason"; exit 1; }; \
+	    echo "eco: the metal script stopped on a function without a spare, as it must"
+
+# The check of the mapped logic must fail on a copy in which one AOI21 became an OAI21
+eco-metal-check-fails: $(ECO3_DIR)/metal.json
+	@echo "eco: check of the difference logic with one gate's function changed, which must fail"
+	@mkdir -p $(ECO_DIR)/metal_broken
+	@sed '0,/AOI21x1_ASAP7_75t_R/s//OAI21x1_ASAP7_75t_R/' $(ECO3_DIR)/metal/difference_mapped.v > $(ECO_DIR)/metal_broken/difference_mapped.v
+	@grep -q OAI21 $(ECO_DIR)/metal_broken/difference_mapped.v && ! cmp -s $(ECO_DIR)/metal_broken/difference_mapped.v $(ECO3_DIR)/metal/difference_mapped.v \
+	    || { echo "eco: the damage was not made"; exit 1; }
+	@status=0; python3 scripts/eco_metal.py --layout $(ECO3_START).v --start-def $(ECO3_START).def \
+	    --patched $(ECO3_DIR)/synth/pmon.v --cone $(ECO3_DIR)/cone.json --libraries $(ECO3_DIR)/synth/libraries.txt \
+	    --out $(ECO_DIR)/metal_broken --mapped $(ECO_DIR)/metal_broken/difference_mapped.v > $(ECO_DIR)/metal_broken/check.log 2>&1 \
+	    || status=$$?; grep -E 'check:|FAIL' $(ECO_DIR)/metal_broken/check.log; \
+	    if [ $$status -eq 0 ]; then echo "eco: the broken difference logic passed"; exit 1; fi; \
+	    grep -q 'differs from the patched synthesis' $(ECO_DIR)/metal_broken/check.log || { echo "eco: failed for another reason"; exit 1; }; \
+	    echo "eco: the broken difference logic failed its check, as it must"
+
+# The ECO 3 bench run must fail on pmon_eco2's netlist, which lacks ECO 3
+.PHONY: eco-bench-start-fails
+eco-bench-start-fails: $(ECO3_START).v $(ECO3_DIR)/src/.eco_sources
+	@echo "eco: the ECO 3 bench run on $(ECO3_START).v, which must fail"
+	@status=0; $(MAKE) --no-print-directory check-eco-bench ECO_BENCH_NETLIST=$(ECO3_START).v \
+	    ECO_BENCH_SOURCES=$(ECO3_DIR)/src CHECKS_DIR=build/checks/eco-bench-start > $(ECO_DIR)/eco_bench_start.log 2>&1 || status=$$?; \
+	    grep -E 'errors|^eco bench:' $(ECO_DIR)/eco_bench_start.log | tail -3; \
+	    if [ $$status -eq 0 ]; then echo "eco: the ECO 3 run passed on pmon_eco2's netlist"; exit 1; fi; \
+	    grep -q '^test saturation_irq: [0-9]* errors' $(ECO_DIR)/eco_bench_start.log || { echo "eco: failed for another reason"; exit 1; }; \
+	    echo "eco: the ECO 3 run failed on pmon_eco2's netlist, as it must"

@@ -400,6 +400,73 @@ foreach layer_name {M6 M7} {
 
 # Scan chains traced through the netlist
 # Repair may put buffers or inverter pairs on the chain, so the trace goes through both and counts inversions.
+# A metal-only ECO may stitch a spare plain flop behind a scan mux built from spares (A1 on scan_en, A2 the
+# chain, B1 on an inverted scan_en, Y to the flop's D alone), which counts as one position.
+# Repair may put inverter pairs on the scan_en tree, so each net keeps its polarity
+set scan_enable_nets {}
+set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending entry]
+  lassign $entry net parity
+  if {$net eq "NULL" || [dict exists $scan_enable_nets [$net getName]]} {
+    continue
+  }
+  dict set scan_enable_nets [$net getName] $parity
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [list [$output getNet] [expr {[string match INV* $master] ? 1 - $parity : $parity}]]
+        }
+      }
+    }
+  }
+}
+proc scan_enable_parity {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![dict exists $::scan_enable_nets [$net getName]]} {
+    return -1
+  }
+  return [dict get $::scan_enable_nets [$net getName]]
+}
+proc on_scan_enable {iterm} {
+  return [expr {[scan_enable_parity $iterm] == 0}]
+}
+proc on_inverted_scan_enable {iterm} {
+  if {[scan_enable_parity $iterm] == 1} {
+    return 1
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
+      return [on_scan_enable [[$driver getInst] findITerm A]]
+    }
+  }
+  return 0
+}
+proc spare_position {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^AO22} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A2"
+      || ![on_scan_enable [$inst findITerm A1]] || ![on_inverted_scan_enable [$inst findITerm B1]]} {
+    return ""
+  }
+  set loads {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^DFFHQN} [[[[lindex $loads 0] getInst] getMaster] getName]]
+      || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+set spare_positions 0
 proc next_scan_pin {net parity} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -410,6 +477,8 @@ proc next_scan_pin {net parity} {
     set master [[$inst getMaster] getName]
     if {[regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list $iterm $parity]
+    } elseif {[set flop_pin [spare_position $iterm]] ne ""} {
+      lappend found [list $flop_pin $parity]
     } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       set inverted [expr {[string match INV* $master] ? 1 - $parity : $parity}]
       foreach output [$inst getITerms] {
@@ -449,6 +518,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     set last [[$pin getInst] getName]
+    if {[regexp {^DFFHQN} [[[$pin getInst] getMaster] getName]]} {
+      incr spare_positions
+    }
     incr length
     set net [[[$pin getInst] findITerm QN] getNet]
   }
@@ -457,6 +529,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend lengths $length
 }
+puts "Scan: $spare_positions spare flops stitched behind a scan mux"
 judge scan_chain_count [llength $lengths] [expr {[llength $lengths] == $chain_count && $chain_faults == 0}] "= $chain_count, each scan_in to scan_out"
 set core_lengths [lrange $lengths 0 [expr {$pclk_chain - 1}]]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]

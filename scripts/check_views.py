@@ -166,13 +166,46 @@ def compare(label, reference, other):
     return not faults
 
 
+def pin_sections(path):
+    # Every PIN ... END block of a LEF, by pin name, as written
+    sections = {}
+    text = read_text(path)
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        sections[match.group(1)] = match.group(2)
+    if not sections:
+        raise ViewError(f"{path} holds no PIN section")
+    return sections
+
+
+def same_pins(first, second):
+    try:
+        pins = [pin_sections(first), pin_sections(second)]
+    except ViewError as error:
+        print(f"FAIL {error}")
+        return 1
+    problems = sorted(set(pins[0]) ^ set(pins[1]))
+    problems += sorted(name for name in set(pins[0]) & set(pins[1]) if pins[0][name] != pins[1][name])
+    for name in problems[:10]:
+        print(f"pin {name} differs between {first} and {second}")
+    if problems:
+        print(f"check_views: FAIL, {len(problems)} of {len(pins[0])} PIN sections differ")
+        return 1
+    print(f"check_views: PASS, the {len(pins[0])} PIN sections of {first} and {second} are equal")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that the LEF, Liberty and netlist views agree on every pin.")
     parser.add_argument("--top", default="pmon")
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--same-pins", nargs=2, metavar="LEF", help="only compare the PIN sections of two LEF files")
+    parser.add_argument("--netlist")
+    parser.add_argument("--lef")
+    parser.add_argument("--liberty", nargs="+", metavar="CORNER=FILE")
     arguments = parser.parse_args()
+    if arguments.same_pins:
+        return same_pins(*arguments.same_pins)
+    if not (arguments.netlist and arguments.lef and arguments.liberty):
+        parser.error("give --netlist, --lef and --liberty, or --same-pins")
 
     views = {}
     broken = False

@@ -339,6 +339,28 @@ class Netlist:
         return net
 
 
+def keep_start_names(start, patched, cells):
+    """Give a patched register the start's name where only the kind that synthesis appends differs"""
+    def registers(netlist):
+        return [name for name, (master, _) in netlist.instances.items()
+                if master in cells and cells[master].kind == "register"]
+
+    start_registers = set(registers(start))
+    by_rtl_name = {}
+    for name in start_registers:
+        by_rtl_name.setdefault(name.split("$")[0], []).append(name)
+    renames = []
+    for name in registers(patched):
+        if name in start_registers:
+            continue
+        olds = by_rtl_name.get(name.split("$")[0], [])
+        if len(olds) == 1 and olds[0] not in patched.instances:
+            renames.append((name, olds[0]))
+    for name, old in renames:
+        patched.instances[old] = patched.instances.pop(name)
+    return renames
+
+
 # Structural hashing
 
 def base_pin(pin):
@@ -783,8 +805,12 @@ def main():
     cells = read_liberty(library_paths)
     log(f"{len(cells)} library cells from {len(library_paths)} libraries")
     keys = {}
-    base = Design(Netlist(arguments.base), cells, keys)
-    patched = Design(Netlist(arguments.patched), cells, keys)
+    base_netlist = Netlist(arguments.base)
+    patched_netlist = Netlist(arguments.patched)
+    for name, old_name in keep_start_names(base_netlist, patched_netlist, cells):
+        log(f"register {name} of the patched netlist keeps the start's name {old_name}")
+    base = Design(base_netlist, cells, keys)
+    patched = Design(patched_netlist, cells, keys)
     layout = Design(Netlist(arguments.layout), cells, keys)
     for design in (base, patched, layout):
         log(f"{design.netlist.path}: {len(design.netlist.instances)} instances, {len(design.registers)} registers")

@@ -349,8 +349,12 @@ def main():
         cells = read_liberty([line.strip() for line in handle if line.strip()])
     eco_cone.fail = fail
     keys = {}
-    start = Design(Netlist(arguments.start), cells, keys)
-    patched = Design(Netlist(arguments.patched), cells, keys)
+    start_netlist = Netlist(arguments.start)
+    patched_netlist = Netlist(arguments.patched)
+    for name, old_name in eco_cone.keep_start_names(start_netlist, patched_netlist, cells):
+        log(f"register {name} of the patched netlist keeps the start's name {old_name}")
+    start = Design(start_netlist, cells, keys)
+    patched = Design(patched_netlist, cells, keys)
     for design in (start, patched):
         log(f"{design.netlist.path}: {len(design.netlist.instances)} instances, {len(design.registers)} registers")
     log(f"cone record {arguments.cone}: {len(changed)} changed, {len(new)} new, {len(listed)} undecided registers")

@@ -5,7 +5,7 @@ set -u
 
 jobs=${SIGNOFF_JOBS:-8}
 flags=${SIGNOFF_FLAGS:-}
-levels=${*:-pmon pmon_eco1 pmon_eco2}
+levels=${*:-pmon pmon_eco1 pmon_eco2 pmon_eco3}
 out=build/signoff_levels
 mkdir -p "$out"
 failed=0
@@ -112,6 +112,14 @@ for level in $levels; do
   own_check "$level" cells check-cells CELLS_PLACED_DEF="$def"
   pattern='all passed'
   own_check "$level" floorplan check-floorplan FLOORPLAN_CHECK_DEF="$def"
+
+  # The metal-only revision keeps the taped-out placement, and its bench run passes on the netlist
+  if [ "$level" = pmon_eco3 ]; then
+    pattern='^fingerprint: PASS'
+    own_check "$level" base-layers eco-fingerprint-final
+    pattern='^eco bench: PASS'
+    own_check "$level" eco-bench check-eco-bench ECO_BENCH_NETLIST="$netlist" ECO_BENCH_SOURCES=build/eco/pmon_eco3/src
+  fi
 
 done
 
