@@ -5,14 +5,18 @@ This document gives everything that can be seen at the ports and registers of
 ``pmon``. You can verify the block from it alone. The arithmetic behind the
 results is given in *Manitou-PMON arithmetic*.
 
-Three revisions share these ports. The base is ``pmon``. ``pmon_eco1`` adds
+Every revision shares these ports. The base is ``pmon``. ``pmon_eco1`` adds
 ECO 1, the filter-edge notch, which changes the fit's weights and the
 no-result rule of the record. ``pmon_eco2``, the ECO revision that ships,
-adds ECO 2 on top, a sticky saturation flag in ``STATUS`` bit 3. Where the
-revisions differ, the text below names them. Everything else is common to
-all three. If ECO 1 is not approved, ECO 2 is applied to the base alone
-(``pmon_eco2_alone``), which behaves as ``pmon`` but for ``STATUS`` bit 3,
-where it behaves as ``pmon_eco2``.
+adds ECO 2 on top, a sticky saturation flag in ``STATUS`` bit 3.
+``pmon_eco3`` is ``pmon_eco2`` changed in its metal layers alone (ECO 3).
+It lets the saturation flag raise the interrupt through ``INT_ENABLE``
+bit 4 and shows the flag in ``INT_STATUS`` bit 4. In every other respect it
+behaves as ``pmon_eco2``. Where the revisions differ, the text below names
+them, and everything else is common to all of them. If ECO 1 is not
+approved, ECO 2 is applied to the base alone (``pmon_eco2_alone``), which
+behaves as ``pmon`` but for ``STATUS`` bit 3, where it behaves as
+``pmon_eco2``. ECO 3 is not made on that revision.
 
 Release 1.3 gates each SRAM's clock inside the block to save power. Nothing
 in this document changed with it: the ports, the registers, the results
@@ -278,15 +282,17 @@ wait.
      - a sum of the window saturated
    * - 59
      - no result
-     - ``pmon``: no bin pair had a nonzero weight. ``pmon_eco1`` and
-       ``pmon_eco2``: fewer than two bin pairs had a nonzero weight
+     - ``pmon``: no bin pair had a nonzero weight. ``pmon_eco1``,
+       ``pmon_eco2`` and ``pmon_eco3``: fewer than two bin pairs had a
+       nonzero weight
    * - 63:60
      - sequence
      - records issued since core reset, modulo 16, starting at 0
 
 With the no-result flag set, mean DGD and slope are zero and mean no data.
-In ``pmon_eco1`` and ``pmon_eco2`` the fit drops every bin pair whose two
-bins differ in block exponent by more than two, so a window whose pairs are
+In ``pmon_eco1``, ``pmon_eco2`` and ``pmon_eco3`` the fit drops every bin
+pair whose two bins differ in block exponent by more than two, so a window
+whose pairs are
 all dropped, or all but one, has no result (see *Manitou-PMON arithmetic*,
 Weight and Fit and record). The per-bin results and the mean and peak PDL
 do not depend on the weights.
@@ -332,22 +338,25 @@ Reserved bits read as zero.
    * - 0x004
      - ``STATUS``
      - core
-     - RO, bit 3 RW1C in ``pmon_eco2``
+     - RO, bit 3 RW1C in ``pmon_eco2`` and ``pmon_eco3``
      - bit 0 ``BUSY`` (a sweep is running), bit 1 ``RESULT_BUFFER`` (buffer
        shown in the window), bit 2 ``ACCUMULATING`` (a window is in
-       progress), bit 3 ``SATURATION`` in ``pmon_eco2`` (see below),
-       reserved in ``pmon`` and ``pmon_eco1``; reset 0
+       progress), bit 3 ``SATURATION`` in ``pmon_eco2`` and ``pmon_eco3``
+       (see below), reserved in ``pmon`` and ``pmon_eco1``; reset 0
    * - 0x008
      - ``INT_STATUS``
      - core
-     - RW1C
+     - RW1C, bit 4 RO in ``pmon_eco3``
      - bit 0 ``RECORD``, bit 1 ``FRAME_ERROR``, bit 2 ``OVERRUN``, bit 3
-       ``RESULTS_DROPPED``; reset 0
+       ``RESULTS_DROPPED``, bit 4 ``SATURATION`` in ``pmon_eco3`` (reads
+       ``STATUS.SATURATION``, writes ignored), reserved in the other
+       revisions; reset 0
    * - 0x00C
      - ``INT_ENABLE``
      - core
      - RW
-     - same bits as ``INT_STATUS``; reset 0
+     - same bits as ``INT_STATUS``, bit 4 ``SATURATION`` in ``pmon_eco3``,
+       reserved in the other revisions; reset 0
    * - 0x010
      - ``PARAM``
      - core
@@ -405,40 +414,71 @@ record captured is the last one issued, or zero before the first.
 * ``INT_STATUS & INT_ENABLE`` is nonzero and the core is not in reset,
 * ``CORE_RESET.SEEN`` and ``CORE_RESET.IRQ_ENABLE`` are both set.
 
-``irq`` follows a change of core registers after two to four ``pclk``
-cycles, since it crosses a synchronizer.
+In ``pmon_eco3``, ``INT_STATUS`` bit 4 reads the saturation flag, so the
+first condition covers the flag too. ``irq`` follows a change of core
+registers, the saturation flag included, after two to four ``pclk`` cycles,
+since it crosses a synchronizer.
 
 Saturation flag
 ---------------
 
-In ``pmon_eco2``, ``STATUS.SATURATION`` (bit 3) tells firmware that a sum
-has saturated since it last cleared the flag, however many windows ago. It
-is set when any component of any bin saturates in the accumulator, which
-also sets the saturation flag of that window's record, and it stays set
-until you write ``STATUS`` with bit 3 high. It raises no interrupt, so you
-must poll it. In ``pmon`` and ``pmon_eco1`` bit 3 reads zero and writes to
-``STATUS`` have no effect.
+In ``pmon_eco2`` and ``pmon_eco3``, ``STATUS.SATURATION`` (bit 3) tells
+firmware that a sum has saturated since it last cleared the flag, however
+many windows ago. It is set when any component of any bin saturates in the
+accumulator, which also sets the saturation flag of that window's record,
+and it stays set until you write ``STATUS`` with bit 3 high. In
+``pmon_eco2`` it raises no interrupt, so you must poll it. In ``pmon`` and
+``pmon_eco1`` bit 3 reads zero and writes to ``STATUS`` have no effect.
+
+In ``pmon_eco3`` the flag raises the interrupt while
+``INT_ENABLE.SATURATION`` (bit 4) is set, so firmware need not poll it. The
+handler reads ``INT_STATUS`` to find the cause, since bit 4 there reads the
+flag. It clears the flag, and with it the interrupt, by writing ``STATUS``
+with bit 3 high, as in ``pmon_eco2``. Writes to ``INT_STATUS`` bit 4 are
+ignored, so writing back the value read from ``INT_STATUS`` clears the
+other causes but leaves this one set.
+
+The last column below gives the core's share of ``irq`` that the flag
+drives in ``pmon_eco3``, with ``INT_ENABLE.SATURATION`` set before the
+event.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
      - ``STATUS.SATURATION``
+     - Interrupt from the flag
    * - a sum saturates
      - set
+     - high
    * - APB write to ``STATUS`` with bit 3 high
      - cleared
-   * - APB write to ``STATUS`` with bit 3 low, or to any other address
+     - low
+   * - APB write to ``STATUS`` with bit 3 low
+     - unchanged
+     - unchanged
+   * - APB write to ``INT_STATUS``, whatever bit 4 holds
+     - unchanged
+     - unchanged
+   * - APB write to ``INT_ENABLE``
+     - unchanged
+     - high if the flag is set and bit 4 is written high, else low
+   * - APB write to any other address
+     - unchanged
      - unchanged
    * - a sum saturates in the same ``clk_core`` cycle as the write that
        clears the flag
      - set
+     - high
    * - core reset
      - cleared
+     - low, and ``INT_ENABLE.SATURATION`` is cleared
    * - APB reset alone
      - unchanged, and a saturation during the APB reset sets it
+     - unchanged
    * - write to ``STATUS`` while ``CORE_RESET.IN_RESET`` is set
      - refused with ``pslverr``, unchanged
+     - low while the core is in reset
 
 Resets
 ------
@@ -449,8 +489,9 @@ acts synchronously. ``rst_core_n`` must be held low for at least four
 
 A core reset alone returns the core to idle: the window in progress and any
 sweep are discarded, no record is issued, ``CTRL``, ``INT_STATUS``,
-``INT_ENABLE``, ``STATUS.SATURATION`` (``pmon_eco2``), the counters and the
-captured snapshot return to zero, and
+``INT_ENABLE`` (with ``SATURATION`` in ``pmon_eco3``), ``STATUS.SATURATION``
+(``pmon_eco2`` and ``pmon_eco3``), the counters and the captured snapshot
+return to zero, and
 the results buffers keep their contents but are undefined to read. The core
 side raises a reset flag that stays set until the APB side has acknowledged
 it, so even a reset too short for ``pclk`` to sample sets
@@ -466,8 +507,9 @@ set again).
 
 An APB reset alone returns the APB side to idle and clears ``CORE_RESET``.
 An access in progress is abandoned, and the core side drops its half of the
-handshake. The core keeps running and the configuration and
-``STATUS.SATURATION`` (``pmon_eco2``) keep their values.
+handshake. The core keeps running, and the configuration, ``INT_ENABLE``
+(with ``SATURATION`` in ``pmon_eco3``) and ``STATUS.SATURATION``
+(``pmon_eco2`` and ``pmon_eco3``) keep their values.
 ``CORE_RESET.SEEN`` is set again after an APB reset if the core's reset flag
 is still up.
 
@@ -484,9 +526,12 @@ Where requests meet
      - Outcome
    * - APB write of 1 to an ``INT_STATUS`` bit, and the event that sets it
      - the bit stays set
-   * - APB write of 1 to ``STATUS.SATURATION`` (``pmon_eco2``), and a
-       saturation
+   * - APB write of 1 to ``STATUS.SATURATION`` (``pmon_eco2`` and
+       ``pmon_eco3``), and a saturation
      - the bit stays set
+   * - APB write to ``INT_ENABLE`` (``pmon_eco3``), and a saturation
+     - the flag is set, and the interrupt from it follows the value written
+       to bit 4
    * - APB write to ``CORE_RESET`` clearing ``SEEN``, and a new core reset flag
      - ``SEEN`` stays set
    * - ``SNAPSHOT`` write and a record issued

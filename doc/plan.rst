@@ -441,6 +441,8 @@ flops long. The flops
 are swapped after the floorplan and stitched by location after global
 placement. ``scan_en`` gets a buffer tree of its own, and no chain ends on
 the first stage of a synchronizer. Shift runs at 100 MHz on both clocks.
+In ``pmon_eco3`` one chain position is a spare flop with a scan mux built
+from spare gates (see ECO 3, metal-only).
 
 Floorplan
 ---------
@@ -816,9 +818,10 @@ What passes is stated in the runs table and the README.
 ECO provisions
 --------------
 
-Both ECOs are scripts on the routed base. The macros, grid and clock tree
-stay frozen, at most 1% of instances are added or moved, and new flops go on
-existing clock leaves and scan chains.
+ECO 1 and ECO 2 are scripts on the routed base. The macros, grid and clock
+tree stay frozen, at most 1% of instances are added or moved, and new flops
+go on existing clock leaves and scan chains. ECO 3 is a script on the routed
+``pmon_eco2`` that changes its metal layers alone (see ECO 3, metal-only).
 
 Spare cells are placed after global placement in two clusters, one at the
 centre of the fit's cells (``u_fit``) and one at the centre of the register
@@ -865,11 +868,11 @@ not, because the tree builder stops on a dont_touch sink. Their clock pins
 are on the gated clock of their unit, so they get a leaf of the tree like
 the unit's own registers.
 
-An ECO script looks for a spare gate of the needed function near the
-changed cone (``spare_fit_*`` or ``spare_regs_*``). When one fits, the
-script moves the spare's inputs from its tie cell to the cone, connects its
-output, removes the tie cell and routes the touched nets again. A new flop
-takes a spare flop in the same way, since its clock pin is already on a
+The ECO 1 and ECO 2 scripts look for a spare gate of the needed function
+near the changed cone (``spare_fit_*`` or ``spare_regs_*``). When one fits,
+the script moves the spare's inputs from its tie cell to the cone, connects
+its output, removes the tie cell and routes the touched nets again. A new
+flop takes a spare flop in the same way, since its clock pin is already on a
 leaf. Where no spare of the function is left, or the cone lies too far from
 both clusters for its path to meet timing, the script adds a cell instead.
 
@@ -888,22 +891,112 @@ both clusters for its path to meet timing, the script adds a cell instead.
      - bit 3 is reserved, and the saturation event reaches the register
        file and opens its clock gate, so the new flop goes on an existing
        clock leaf
+   * - ECO 3
+     - ``INT_ENABLE`` bit 4 lets ``STATUS.SATURATION`` raise the interrupt,
+       and ``INT_STATUS`` bit 4 reads the flag
+     - the placed spares with their tie cells, and spare flops on leaves of
+       the register file's gated clock
 
-The ECO levels are ``pmon_eco1`` (the base with ECO 1) and ``pmon_eco2``
-(with both, the shipped ECO revision). Each has its own sign-off
-configuration with the same limits.
+The ECO levels are ``pmon_eco1`` (the base with ECO 1), ``pmon_eco2`` (with
+both, the shipped ECO revision) and ``pmon_eco3`` (``pmon_eco2`` with ECO 3
+in its metal layers). Each has its own sign-off configuration with the same
+limits.
 
 Each level's equivalence item compares its final netlist with the level's
 reference netlist, not with a free synthesis of its patched sources, which
 would rebuild logic that no ECO touches in another structure. The reference
 is the reference of the level that the ECO starts from (the base's
-synthesis, or ``pmon_eco1``'s reference for ``pmon_eco2``), with the full
-fan-in cones of the changed and new registers from the patched synthesis,
-the same register list that the layout script uses, and the dead gates
-swept. A register that the bounded comparison of the two leaves undecided
-keeps its start cone and is listed, and the project's own equivalence check
-proves each reference equal to its patched RTL, listed registers included.
-The ECO notes, section "Reference netlists", give the steps.
+synthesis, ``pmon_eco1``'s reference for ``pmon_eco2``, or ``pmon_eco2``'s
+for ``pmon_eco3``), with the full fan-in cones of the changed and new
+registers from the patched synthesis, the same register list that the layout
+script uses, and the dead gates swept. A register that the bounded
+comparison of the two leaves undecided keeps its start cone and is listed,
+and the project's own equivalence check proves each reference equal to its
+patched RTL, listed registers included. The ECO notes, section "Reference
+netlists", give the steps.
+
+ECO 3, metal-only
+-----------------
+
+``pmon_eco2`` is taken as taped out, so its base layers are fixed. ECO 3
+is made in the metal layers alone, with cells that are already placed. It
+lets the saturation flag raise the interrupt, so that firmware need not poll
+it. ``INT_ENABLE`` bit 4 (``SATURATION``, RW, reset 0) enables the flag's
+interrupt, and ``INT_STATUS`` bit 4 reads ``STATUS.SATURATION`` and ignores
+writes. The handler clears the flag, and with it the interrupt, by writing
+one to ``STATUS`` bit 3. Core reset clears ``INT_ENABLE.SATURATION``, and
+an APB reset alone keeps it. ``irq`` follows the flag after two to four
+``pclk`` cycles like the other sources, and nothing else changes. The full
+behaviour is in *Manitou-PMON interface*, section "Saturation flag".
+
+The registered core interrupt is formed from next-state values, the D
+inputs of the flag and of the new enable bit, as it already is for the
+other interrupt bits. The register file's gated clock gives a single edge
+for a lone saturation event, and at that edge the flag's own output is
+still low. An interrupt term taken from the flag's output would wait for
+the next edge, which can come a frame later.
+
+Every cell, filler and tap of ``pmon_eco2`` stays in its place, and none is
+added, removed or resized. Only wires and vias change, on M1 to M7 as
+before, and the grid is not touched. The logic is built from the 48 placed
+spare cells (see ECO provisions), from tie cells, and from cells that the
+change leaves without a load. A used spare's tie cell stays in place without
+a load. An inverter can also be made from a NAND2 or NOR2 with its inputs
+joined. Where the register file's spares run short, the fit's are used. They
+are budgeted at about 50 um of route each way, some 170 ps at SS for a round
+trip with x1 drive, so a path through them is timed before it is chosen. If
+the change cannot be built from the placed cells, ECO 3 is not metal-only.
+It is then not made with new cells under this name, and the documents say
+so.
+
+``INT_ENABLE.SATURATION`` is a spare ``DFFHQNx1`` on a clock leaf of the
+register file's gated clock. That gate already opens on every APB access to
+the core and on core reset. The flop has no reset and no scan mux, so spare
+gates form its next state (the write data on a write to ``INT_ENABLE``, its
+own value otherwise, zero on core reset) and a non-inverting scan mux in
+which ``scan_en`` selects the previous chain cell's QN. Its QN goes straight
+to the next cell's SI, as at every other chain position, and is inverted
+where the function needs the true value. The flop and its mux count as one
+chain position, and the floorplan and scan check and the chain record follow
+it. It joins the shortest ``clk_core`` chain near the register file. ECO 2
+already lengthened the chains that pass the register file, so where that
+chain is longer than the shortest of all, a chain end is rewired to keep the
+chains balanced within one flop. Failing that, the spread is a listed miss.
+
+No buffer can be added. Setup is met by the choice of spares and routes,
+and a hold miss is fixed by a spare inverter pair or a longer route. No
+timing exception or eased repair margin is used for either. The script runs
+the same repair checks as the other ECOs, but may only rewire.
+
+The ECO 3 script takes ``pmon_eco2``'s routed database and finds the
+registers whose next state changed, as for the other ECOs. The patched
+synthesis uses the whole library, so its cones cannot be mapped one for one
+onto spares, and they serve the reference netlist only. The script forms
+just the difference logic on existing nets (the ``INT_ENABLE`` write
+select, bit 4 of the read value, and the D nets of the core interrupt and of
+``STATUS.SATURATION``). It maps that logic with a library of the spares'
+functions at x1 and ``DFFHQNx1``, and assigns each mapped cell to the
+nearest free spare of its function. It stops with a message when a
+function runs out, or when a cell would be added, removed, resized or moved.
+It then moves the used spares' inputs off their tie cells, routes the
+changed nets incrementally and writes the GDS.
+
+Routed databases are not committed, so ``make`` rebuilds ``pmon_eco2``
+before ECO 3 runs. A later change to the base would rebuild it with every
+cell moved, and a metal-only change would still pass its frozen check
+against that rebuild. A fingerprint of the taped-out ``pmon_eco2``
+placement is therefore committed with the script that writes it. It is the
+digest of a sorted list of every instance's name, master, place and
+orientation, fillers and taps included, with the list's counts. The ECO
+stops if the rebuilt start differs from it.
+
+``pmon_eco3`` has its own sign-off configuration with the same limits. Its
+design file names a patched RTL copy (patches ``bench_cases``, ``eco1``,
+``eco2`` and ``eco3``), and its reference netlist is made from
+``pmon_eco2``'s by the same method as the other ECO levels. Its frozen table
+starts from ``pmon_eco2``'s final database and keeps ``base_layers`` (every
+cell, filler and tap in its place), ports, pins, pin order, outline and the
+clock tree, with no exception. ECO 3 is not built on ``pmon_eco2_alone``.
 
 RTL freeze
 ----------

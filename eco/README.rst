@@ -20,6 +20,12 @@ this folder applied on top, in the order below.
    * - ``pmon_eco2_alone``
      - ``bench_cases``, ``eco2``
      - the base with ECO 2 only, in case ECO 1 is not approved
+   * - ``pmon_eco3``
+     - ``bench_cases``, ``eco1``, ``eco2``, ``eco3``
+     - ``pmon_eco2`` with ECO 3, the saturation interrupt, made in the metal
+       layers alone
+
+ECO 3 is not built on ``pmon_eco2_alone``.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +43,11 @@ this folder applied on top, in the order below.
    * - ``eco2.patch``
      - ``rtl/pmon_regs.sv`` (``STATUS.SATURATION``), and testbench tasks for
        the flag, which run in the run ``saturation``
+   * - ``eco3.patch``
+     - ``rtl/pmon_regs.sv`` (``INT_ENABLE.SATURATION``, ``INT_STATUS`` bit 4
+       and the core interrupt from the flag), the testbench's run
+       ``saturation_irq`` and its entry ``+test=saturation_irq`` in
+       ``design.json``
 
 The RTL hunks are the input of the layout ECO scripts. If you change one,
 take it through synthesis, the layout ECO and equivalence again.
@@ -62,12 +73,15 @@ flow makes it (``scripts/eco_reference.py``):
 1. The level's patched synthesis is compared, register by register, with
    the reference of the level that the ECO starts from: the base's
    synthesis for ``pmon_eco1`` and ``pmon_eco2_alone``, ``pmon_eco1``'s
-   reference for ``pmon_eco2`` (``scripts/eco_cone.py``). A register counts
-   as changed when it is new, or when a random pattern or the bounded proof
-   (one group per unit, halved up to four times) tells its next state from
-   the start's. One that the proof leaves undecided is not changed: it keeps
-   its start cone, and is written to the cone record's
-   ``undecided_registers``.
+   reference for ``pmon_eco2``, ``pmon_eco2``'s reference for ``pmon_eco3``
+   (``scripts/eco_cone.py``). A register counts as changed when it is new,
+   or when a random pattern or the bounded proof (one group per unit,
+   halved up to four times) tells its next state from the start's. One
+   that the proof leaves undecided is not changed: it keeps its start cone,
+   and is written to the cone record's ``undecided_registers``. A register
+   whose kind synthesis names otherwise (``u_regs.status_saturation`` is a
+   ``$_SDFF_PP0_`` in the ECO 3 synthesis and a ``$_SDFFE_PP0P_`` before)
+   keeps the start's name, so that it is compared and not taken as removed.
 2. The cone record (``cone.json``) holds that one register list. The layout
    script reads it, and so does the reference build.
 3. The reference is the start level's reference with the full fan-in cones
@@ -93,6 +107,46 @@ flow makes it (``scripts/eco_reference.py``):
 The chain of proofs thus runs from the patched RTL to the reference (the
 own check) and from the reference to the final netlist (the sign-off's
 ``equiv``).
+
+ECO 3, metal-only
+-----------------
+
+``pmon_eco2`` is taken as taped out, so ECO 3 may change only its wires and
+vias. Every cell, filler and tap stays where it is, and the logic is built
+from the placed spare cells, tie cells and cells that the change leaves
+without a load. The rules are given in *Manitou-PMON specification*, section
+"ECO 3, metal-only". If the change cannot be built from the placed cells,
+it is not made with new cells under the name ``pmon_eco3``.
+
+The layout is made by ``flow/eco_metal.tcl`` on ``pmon_eco2``'s routed
+database, not by ``flow/eco_apply.tcl`` of the other levels, which may add
+and move cells. The cone record gives the changed registers as for the other
+levels, but the patched synthesis serves the reference netlist only, since
+its cones use the whole library. ``scripts/eco_metal.py`` forms just the
+difference logic on the existing nets of ``pmon_eco2`` and maps it with a
+library of the spares' functions at x1 and ``DFFHQNx1``. Each mapped cell is
+then assigned to the nearest free spare of its function, the used spares'
+inputs are moved off their tie cells, the changed nets are routed
+incrementally and the GDS is written. The ECO stops when a function has no
+free spare left, or when a cell would be added, removed, resized or moved.
+
+Because routed databases are not committed, ``make`` rebuilds ``pmon_eco2``
+before ECO 3 runs, and a change to the base would move cells under the
+metal-only edit without failing the frozen check against that rebuild. The
+placement of the taped-out ``pmon_eco2`` is therefore committed as a
+fingerprint in ``eco/pmon_eco2.fingerprint``, written by
+``scripts/eco_fingerprint.py``. It holds the digest of the sorted list of
+every instance's name, master, place and orientation, fillers and taps
+included, and the list's counts. The same script checks the rebuilt start
+against it before the ECO runs, and the ECO stops on any difference. Write
+the file again only from the taped-out layout, never from a rebuild.
+
+The level's sign-off configuration is ``signoff/pmon_eco3.toml``, with the
+same locked limits as the other levels. Its design file names the patched
+copy, and its ``files.synth`` is the reference netlist made from
+``pmon_eco2``'s as above. Its frozen table, ``signoff/pmon_eco3_frozen.toml``,
+starts from ``pmon_eco2``'s final database and keeps ``base_layers``, ports,
+pins, pin order, outline and the clock tree with no exception.
 
 Building a level
 ----------------
@@ -123,7 +177,7 @@ changes, the patches may no longer apply without fuzz, and
 
     eco/refresh_patches.sh
 
-It stacks the three patches on a copy of the current sources, letting
+It stacks the patches on a copy of the current sources, letting
 ``patch`` absorb moved context, and writes each patch again as the
 difference between its two trees. It fails on a rejected hunk, which you
 must then merge by hand, and checks that ``eco2.patch`` still applies to the
