@@ -9,7 +9,8 @@ alone, and its findings are SR-1 to SR-6. The first full pass through
 layout was reviewed in the same way (FP-1 to FP-8), and so was the ECO plan
 (ECO-1 to ECO-9). Release 1.0 was reviewed by reading what it holds
 (REL-1 to REL-8), and the plan for power recovery the same way (PW-1 to
-PW-6).
+PW-6). The plan for the metal-only ECO 3 was reviewed by reading the
+requirements, the changed plan and the interface guide (E3-1 to E3-5).
 
 The fixes below are in *Manitou-PMON specification* or in the interface,
 arithmetic and units documents. The last column names the test or run
@@ -450,3 +451,62 @@ written for each finding. Whether it passes is stated in the runs table.
        gates.
      - the four-state reset check with the gates idle and open (enables
        known after reset)
+   * - E3-1
+     - The patched synthesis uses the whole library (AND2, OR2, AO21, OA21,
+       AOI22, NAND3 at any size), and the spares cover seven functions at
+       x1, so a nearest-first assignment of its cones stops at the first
+       other cell. In ECO 2, 2 of 13 new gates found a spare of their
+       function within reach.
+     - serious
+     - The script forms only the difference logic on existing nets and maps
+       it with a library of the spares' functions. The synthesized cones
+       serve the reference netlist only.
+     - R22 (the ECO 3 run, spares by function and cluster, the mapped logic
+       checked against the patched synthesis); ``make
+       eco-metal-no-spare-fails`` (nine AO22 asked for, four placed);
+       ``make eco-metal-check-fails`` (one AOI21 of the mapped logic made an
+       OAI21)
+   * - E3-2
+     - The floorplan and scan check walks from QN to the next SDFH SI
+       through buffers and inverters only, so a spare mux and a DFFHQN end
+       the chain (``scan_chain_count`` fails), an inverter after QN fails
+       ``scan_hops_inverted``, and a flop added to a chain that ECO 2 had
+       lengthened breaks the one-flop balance.
+     - serious
+     - The spare flop with its non-inverting AO22 mux counts as one chain
+       position and the check follows it. QN goes straight to the next SI,
+       and the shortest clk_core chain near the register file takes it.
+     - the floorplan and scan check and the scan shift simulation on
+       ``pmon_eco3`` (R22), and the check without the spare rule seen to
+       fail on it
+   * - E3-3
+     - The register file's gated clock gives one edge for a lone saturation
+       event. The flag sets at that edge, but an interrupt term formed from
+       the flag's output still sees 0, and the next edge may come a frame
+       (about 1,490 ``pclk`` cycles) later.
+     - moderate
+     - The core interrupt is formed from the next-state values of the flag
+       and the new enable bit.
+     - run ``saturation_irq`` (a lone saturating beat raises ``irq`` within
+       four ``pclk`` cycles), on the patched RTL and on ``pmon_eco3``'s
+       final netlist, and failing on ``pmon_eco2``'s (``make
+       eco-bench-start-fails``)
+   * - E3-4
+     - Routed databases are rebuilt, so a later change to the base would
+       rebuild ``pmon_eco2`` with every cell moved, and ECO 3's base-layer
+       check against that rebuild would still pass.
+     - moderate
+     - A committed fingerprint of the taped-out ``pmon_eco2`` placement
+       (``eco/pmon_eco2.fingerprint``). The ECO 3 rule stops on a
+       difference, and the final layout is checked against it too.
+     - ``make eco-fingerprint-fails`` (one cell moved by one site);
+       ``base-layers`` own check of ``pmon_eco3``
+   * - E3-5
+     - The fit's spares are about 50 um of route away, not 37. A round trip
+       costs some 170 ps at SS with x1 drive.
+     - minor
+     - The script budgets a fit spare at 1.7 ps a micron there and back and
+       takes it only within the start slack of the registers that the cell
+       feeds, less 50 ps.
+     - R22 (the one fit spare taken, its estimate, and the worst paths
+       through the spares at SS)

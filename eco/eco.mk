@@ -176,7 +176,7 @@ ECO3_START := $(ECO_DIR)/pmon_eco2/final
 ECO3_FINGERPRINT := eco/pmon_eco2.fingerprint
 ECO3_METAL_INPUTS := flow/eco_metal.tcl flow/eco_place.tcl flow/scenes.tcl flow/constraints.tcl $(FLOW_COMMON) $(SDC)
 
-.PHONY: eco-metal eco-fingerprint eco-fingerprint-fails eco-metal-no-spare-fails eco-metal-check-fails
+.PHONY: eco-metal eco-fingerprint eco-fingerprint-fails eco-metal-no-spare-fails eco-metal-check-fails eco-bench-start-fails
 
 eco-metal: $(ECO3_DIR)/final.gds
 
@@ -278,3 +278,17 @@ eco-bench-start-fails: $(ECO3_START).v $(ECO3_DIR)/src/.eco_sources
 	    if [ $$status -eq 0 ]; then echo "eco: the ECO 3 run passed on pmon_eco2's netlist"; exit 1; fi; \
 	    grep -q '^test saturation_irq: [0-9]* errors' $(ECO_DIR)/eco_bench_start.log || { echo "eco: failed for another reason"; exit 1; }; \
 	    echo "eco: the ECO 3 run failed on pmon_eco2's netlist, as it must"
+
+# Worst paths through the spares that ECO 3 used, for the run record
+.PHONY: eco-metal-paths
+eco-metal-paths:
+	@test -f $(ECO3_DIR)/final.odb || { echo "eco: no layout at $(ECO3_DIR)/final.odb"; exit 1; }
+	@spares="$$(sed -n 's/^Spare \(spare_[^ ]*\) is .*/\1/p' $(ECO3_DIR)/final.log) $$(sed -n 's/^Enable flop: \(spare_[^ ]*\) .*/\1/p' $(ECO3_DIR)/final.log)"; \
+	    test -n "$$spares" || { echo "eco: no spare named in $(ECO3_DIR)/final.log"; exit 1; }; \
+	    IN=$(ECO3_DIR)/final OUT=$(ECO3_DIR)/paths SDC=$(SDC) ECO_SPARES="$$spares" \
+	    $(ROUTER_RUN) flow/eco_paths.tcl > $(ECO3_DIR)/paths.log 2>&1 || { tail -20 $(ECO3_DIR)/paths.log; exit 1; }
+	@grep -h -E '^Paths' $(ECO3_DIR)/paths.log
+	@for report in $(ECO3_DIR)/paths_*.txt; do \
+	    echo "$$report:"; \
+	    awk '/^Startpoint:/ { start = $$2 } /^Endpoint:/ { end = $$2 } /slack \((MET|VIOLATED)\)/ { printf "  %8s ps  %s -> %s\n", $$1, start, end }' $$report; \
+	done
