@@ -247,26 +247,55 @@ gated flops shift.
    * - Chain
      - Clock
      - Flops in ``pmon``
+     - ``pmon_eco2``
+     - ``pmon_eco3``
      - ``scan_in`` and ``scan_out`` pins
    * - 0
      - ``clk_core``
-     - 699
+     - 698
+     - 698
+     - 698
      - south-west
    * - 1 to 7
      - ``clk_core``
-     - 698 each
+     - 697 each
+     - 697 each
+     - 697 each
      - south-west
-   * - 8 to 14
+   * - 8 to 11
      - ``clk_core``
+     - 697 each
+     - 697 each
+     - 697 each
+     - south-east
+   * - 12
+     - ``clk_core``
+     - 697
+     - 697
+     - 698
+     - south-east
+   * - 13, 14
+     - ``clk_core``
+     - 697 each
+     - 698 each
      - 698 each
      - south-east
    * - 15
      - ``pclk``
-     - 72
+     - 71
+     - 71
+     - 71
      - south-east
+
+The counts are those of each revision's chain list (``8_cts.chains`` of the
+base, ``final.chains`` of each ECO level), which the scan shift simulation
+follows.
 
 Chains 12 to 14 pass the register file, and chains 13 and 14 the fit. The
 scan flop has only an inverted output, so every flop inverts the pattern.
+In ``pmon_eco3`` one position of chain 12 is a spare plain flop behind a
+scan mux built from spare gates. It also holds its data inverted at ``QN``,
+so the chain list's parity rule is unchanged.
 The tester must take each chain's order and parity from the chain list of
 the revision that it tests, and never from the other revision.
 
@@ -295,9 +324,11 @@ budget must leave room for both.
 Hand-off views
 --------------
 
-Two revisions ship: the base ``pmon`` and the ECO revision ``pmon_eco2``,
-which carries ECO 1 and ECO 2. ``make views`` builds both, and ``make views
-LEVEL=pmon`` builds one. Each lands in ``build/views/LEVEL/``:
+The views cover the base ``pmon``, the ECO revision ``pmon_eco2``, which
+carries ECO 1 and ECO 2 and whose base layers are taken as taped out, and
+its metal-only revision ``pmon_eco3``, which adds ECO 3. ``make views``
+builds all three, and ``make views LEVEL=pmon`` builds one. Each lands in
+``build/views/LEVEL/``:
 
 .. list-table::
    :header-rows: 1
@@ -408,6 +439,41 @@ The five worst setup paths at SS and hold paths at FF in ``func``, for
 launch and capture clock latency, are in run record R21 (section "Worst
 paths"), taken from the clean-checkout ``make signoff`` run by
 ``scripts/worst_paths.py``.
+
+The metal-only revision
+-----------------------
+
+``pmon_eco3`` is ``pmon_eco2`` with ECO 3 made in the wires and vias of M1
+to M7 alone, from the spare cells that the placement put beside the
+register file and the fit. Every cell, filler and tap, the macros, the grid,
+the pins and the clock tree are those of ``pmon_eco2``, and the placement
+equals the committed fingerprint of the taped-out layout. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pmon_eco2``
+     - ``pmon_eco3``
+   * - ``INT_ENABLE`` bit 4
+     - reserved, reads 0
+     - ``SATURATION``, lets the saturation flag raise ``irq``
+   * - ``INT_STATUS`` bit 4
+     - reserved, reads 0
+     - reads ``STATUS.SATURATION``, writes ignored
+   * - flops
+     - as listed under Scan
+     - one spare flop more in use, ``spare_regs_DFF_0``, at a position of
+       chain 12
+   * - views
+     - ``build/views/pmon_eco2/``
+     - ``build/views/pmon_eco3/``
+
+``make views`` checks that the ``PIN`` sections of the two LEF files are
+equal (``check-views-same-pins``). The tester's patterns of ``pmon_eco2``
+do not fit ``pmon_eco3``, since chain 12 is one flop longer, and the
+netlist, GDS, SPEF and timing models differ, so you must never mix the
+views of the two revisions.
 
 What you must provide
 ---------------------
