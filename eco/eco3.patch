@@ -1,9 +1,13 @@
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/design.json d/design.json
---- c/design.json	2026-12-24 17:08:23.748647111 +0000
-+++ d/design.json	2026-12-24 17:08:23.772958358 +0000
-@@ -76,7 +76,8 @@
-       "+test=snapshot",
-       "+test=regmap",
+--- c/design.json	2026-12-24 16:37:16.503145061 +0000
++++ d/design.json	2026-12-24 20:08:52.049841784 +0000
+@@ -73,10 +73,10 @@
+       "+test=overrun",
+       "+test=saturation",
+       "+test=hold",
+-      "+test=snapshot",
+-      "+test=regmap",
++      "+test=registers",
        "+test=idle_gates",
 -      "+test=notch"
 +      "+test=notch",
@@ -12,8 +16,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/design.json d/desig
    },
    "spec": "doc/plan.rst",
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/rtl/pmon_regs.sv d/rtl/pmon_regs.sv
---- c/rtl/pmon_regs.sv	2026-12-24 17:08:23.751361895 +0000
-+++ d/rtl/pmon_regs.sv	2026-12-24 17:08:23.773257368 +0000
+--- c/rtl/pmon_regs.sv	2026-12-24 16:37:16.508635002 +0000
++++ d/rtl/pmon_regs.sv	2026-12-24 16:48:54.469363937 +0000
 @@ -141,6 +141,9 @@
    logic [3:0] int_enable;
    logic [3:0] int_status_next;
@@ -83,8 +87,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/rtl/pmon_regs.sv d/
        12'h018: read_value = snap_record[31:0];
        12'h01c: read_value = snap_record[63:32];
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/pmon_tb.sv
---- c/tb/pmon_tb.sv	2026-12-24 17:08:23.752017533 +0000
-+++ d/tb/pmon_tb.sv	2026-12-24 17:08:23.773714173 +0000
+--- c/tb/pmon_tb.sv	2026-12-24 16:37:16.509197996 +0000
++++ d/tb/pmon_tb.sv	2026-12-24 20:17:33.799265363 +0000
 @@ -32,6 +32,7 @@
    localparam logic [31:0] INT_OVERRUN       = 32'h0000_0004;
    localparam logic [31:0] INT_DROPPED       = 32'h0000_0008;
@@ -457,8 +461,25 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
      reg_write(REG_INT_ENABLE, 32'h0000_0005);
      reg_check(REG_INT_ENABLE, 32'h0000_0005, 32'hFFFF_FFFF, "INT_ENABLE fields");
      reg_write(REG_INT_ENABLE, 32'h0);
-@@ -2197,6 +2508,7 @@
+@@ -2168,6 +2479,7 @@
+       "cases":      limit_us = 3000.0;
+       "saturation": limit_us = 6000.0;
+       "snapshot":   limit_us = 1000.0;
++      "registers":  limit_us = 1600.0;
+       "hold":       limit_us = 1000.0;
+       "overrun":    limit_us = 2000.0;
+       default:      limit_us = 600.0;
+@@ -2195,8 +2507,16 @@
+       "hold":       run_hold();
+       "snapshot":   run_snapshot();
        "regmap":     run_regmap();
++      // The sign-off bench takes twelve runs at most, so the snapshot and the
++      // register map share one to leave ECO 3's saturation_irq a run of its
++      // own. The snapshot goes first, since it counts records from the start.
++      "registers": begin
++        run_snapshot();
++        run_regmap();
++      end
        "idle_gates": run_idle_gates();
        "notch":      run_notch();
 +      "saturation_irq": run_saturation_irq();
