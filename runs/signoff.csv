@@ -49,3 +49,20 @@ pmon_eco2,setup_slack_ns,0.031419
 pmon_eco2,synth_cells,65290
 pmon_eco2,timed_endpoints,44394
 pmon_eco2,wire_length_um,498221
+pmon_eco3,bench_latency_cycles,5249
+pmon_eco3,bench_pair_cycles,10
+pmon_eco3,cell_area_um2,10159.9
+pmon_eco3,core_area_um2,42515.3
+pmon_eco3,die_area_um2,43784.3
+pmon_eco3,eco_changed_cells,0
+pmon_eco3,excepted_endpoints,1070
+pmon_eco3,exceptions,9
+pmon_eco3,hold_slack_ns,0.008255
+pmon_eco3,latency_over_sweep_cycles,129
+pmon_eco3,max_delays_ns,31.818
+pmon_eco3,period_ns,0.909
+pmon_eco3,power_mw,37.5918
+pmon_eco3,setup_slack_ns,0.031419
+pmon_eco3,synth_cells,65352
+pmon_eco3,timed_endpoints,44396
+pmon_eco3,wire_length_um,498645
