@@ -47,7 +47,9 @@ ECO 3 is not built on ``pmon_eco2_alone``.
      - ``rtl/pmon_regs.sv`` (``INT_ENABLE.SATURATION``, ``INT_STATUS`` bit 4
        and the core interrupt from the flag), the testbench's run
        ``saturation_irq`` and its entry ``+test=saturation_irq`` in
-       ``design.json``
+       ``design.json``. The sign-off bench takes twelve runs at most, so
+       the patch runs the snapshot and register map tests together in the
+       run ``registers``
 
 The RTL hunks are the input of the layout ECO scripts. If you change one,
 take it through synthesis, the layout ECO and equivalence again.

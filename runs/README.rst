@@ -302,3 +302,15 @@ Each run has a short record beside this file.
      - 0
      - 0
      - 10,157 / 10,159 / 10,160
+   * - R22 metal-only ECO 3 and release 1.4: ``make signoff`` from a clean
+       checkout (``pmon``, ``pmon_eco1``, ``pmon_eco2`` PASS at e80cf34,
+       ``pmon_eco3`` PASS at 14eb018, every own check PASS, 14 spares, no
+       cell changed) and the release run of ``pmon_eco3``
+     - e80cf34, 14eb018
+     - sign-off
+     - +31.4
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 10,160 (``pmon_eco3``)
