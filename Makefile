@@ -269,4 +269,32 @@ signoff: final eco eco-metal views $(ECO_DIR)/pmon_eco1/reference.v $(ECO_DIR)/p
 	    python3 scripts/eco_frozen.py --check --start $(LAYOUT_DIR)/12_final.def --final $(ECO_DIR)/$$level/final.def \
 	        --level $$level --out signoff/$${level}_frozen.toml || exit 1; \
 	done
+	@python3 scripts/release_digests.py --check --record $(RELEASE_DIGESTS)
 	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_levels.sh $(SIGNOFF_LEVELS)
+
+# The released levels rebuild bit for bit: their final layouts and netlists
+# must equal the digests of release 1.4's build (scripts/release_digests.py)
+RELEASE_DIGESTS := release/1.4.digests
+.PHONY: release-digests release-digests-fails
+release-digests: final eco eco-metal
+	@python3 scripts/release_digests.py --check --record $(RELEASE_DIGESTS)
+
+# The check must fail on a build in which pmon_eco1's final layout has one
+# cell moved by one site, naming that level and file
+DIGESTS_DAMAGED := build/digests_damaged
+release-digests-fails: final eco eco-metal
+	@echo "digests: a build copy with one cell of pmon_eco1 moved, which must fail"
+	@rm -rf $(DIGESTS_DAMAGED) && mkdir -p $(DIGESTS_DAMAGED)/pnr $(DIGESTS_DAMAGED)/eco/pmon_eco1 $(DIGESTS_DAMAGED)/eco/pmon_eco2 $(DIGESTS_DAMAGED)/eco/pmon_eco3
+	@for file in pnr/12_final.def pnr/12_final.v eco/pmon_eco1/final.v eco/pmon_eco2/final.def eco/pmon_eco2/final.v \
+	        eco/pmon_eco3/final.def eco/pmon_eco3/final.v; do \
+	    ln -s $(abspath build)/$$file $(DIGESTS_DAMAGED)/$$file; \
+	done
+	@awk '/^COMPONENTS/ { inside = 1 } inside && !done && / PLACED \( [0-9]+ / { \
+	        match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); sub(/\( [0-9]+ /, "( " (x + 54) " "); done = 1 } { print }' \
+	    build/eco/pmon_eco1/final.def > $(DIGESTS_DAMAGED)/eco/pmon_eco1/final.def
+	@status=0; python3 scripts/release_digests.py --check --build $(DIGESTS_DAMAGED) --record $(RELEASE_DIGESTS) \
+	    > $(DIGESTS_DAMAGED)/check.log 2>&1 || status=$$?; grep FAIL $(DIGESTS_DAMAGED)/check.log; \
+	    if [ $$status -eq 0 ]; then echo "digests: the changed copy passed"; exit 1; fi; \
+	    grep -q '^digests: pmon_eco1 eco/pmon_eco1/final.def: FAIL' $(DIGESTS_DAMAGED)/check.log \
+	        && [ "$$(grep -cE '^digests: pmon[a-z0-9_]* .*: FAIL' $(DIGESTS_DAMAGED)/check.log)" = 1 ] || { echo "digests: failed for another reason"; exit 1; }; \
+	    echo "digests: the changed copy failed on pmon_eco1's layout alone, as it must"

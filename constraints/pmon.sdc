@@ -37,10 +37,24 @@ proc pmon_lib_cells {pattern} {
     return $found
 }
 
+# Core period in func
+# PMON_CORE_PERIOD (a Tcl global or from the environment, in ps) sets it for
+# a speed grade: 833 for 1.2 GHz. Without it the period is 909 ps (1.1 GHz),
+# that of the released levels.
+set func_core_period 909
+if {[info exists ::PMON_CORE_PERIOD] && $::PMON_CORE_PERIOD ne ""} {
+    set func_core_period $::PMON_CORE_PERIOD
+} elseif {[info exists ::env(PMON_CORE_PERIOD)] && $::env(PMON_CORE_PERIOD) ne ""} {
+    set func_core_period $::env(PMON_CORE_PERIOD)
+}
+if {![string is double -strict $func_core_period] || $func_core_period <= 0} {
+    error "pmon.sdc: PMON_CORE_PERIOD '$func_core_period' is not a period in ps"
+}
+
 # Clocks
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
 if {$pmon_mode eq "func"} {
-    set core_period 909
+    set core_period $func_core_period
 } else {
     set core_period 10000
 }
@@ -168,7 +182,7 @@ if {$pmon_mode eq "func"} {
     set_false_path -setup -from [pmon_ports scan_in*]
     # Likewise the tester reads scan_out only while shifting. In func the last
     # flop of a chain still drives the port, which its 5 ns budget can't meet
-    # at 909 ps.
+    # within one core period.
     set_false_path -setup -to [pmon_ports scan_out*]
 }
 

@@ -1,6 +1,6 @@
 # Manitou-PMON sign-off configuration
 
-include = ["signoff/pmon.limits.toml", "signoff/pmon_common.toml"]
+include = ["signoff/pmon.limits.toml", "signoff/pmon_common.toml", "signoff/pmon_modes.toml"]
 design = "design.json"
 
 # One big flat block: every tool gets twice its usual time

@@ -1,15 +1,6 @@
-# Manitou-PMON sign-off settings shared by the base and the ECO levels
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/pmon.sdc"]
-vars = { PMON_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pmon.sdc"]
-vars = { PMON_MODE = "shift" }
+# Manitou-PMON sign-off settings shared by the base, the ECO levels and the
+# speed grade; the modes, which set the period, are in signoff/pmon_modes.toml
+# and signoff/pmon_fast.toml
 
 # Kit macros
 [[macro]]

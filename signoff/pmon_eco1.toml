@@ -1,6 +1,6 @@
 # Manitou-PMON sign-off configuration, ECO 1 level
 
-include = ["signoff/pmon_eco1.limits.toml", "signoff/pmon_common.toml", "signoff/pmon_eco1_frozen.toml"]
+include = ["signoff/pmon_eco1.limits.toml", "signoff/pmon_common.toml", "signoff/pmon_modes.toml", "signoff/pmon_eco1_frozen.toml"]
 design = "build/eco/pmon_eco1/design.json"
 patience = 2
 

@@ -1,6 +1,6 @@
 # Manitou-PMON sign-off configuration, ECO 2 level
 
-include = ["signoff/pmon_eco2.limits.toml", "signoff/pmon_common.toml", "signoff/pmon_eco2_frozen.toml"]
+include = ["signoff/pmon_eco2.limits.toml", "signoff/pmon_common.toml", "signoff/pmon_modes.toml", "signoff/pmon_eco2_frozen.toml"]
 design = "build/eco/pmon_eco2/design.json"
 patience = 2
 

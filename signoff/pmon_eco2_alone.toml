@@ -1,6 +1,6 @@
 # Manitou-PMON sign-off configuration, ECO 2 alone on the base, for the case that ECO 1 is not approved
 
-include = ["signoff/pmon_eco2.limits.toml", "signoff/pmon_common.toml", "signoff/pmon_eco2_alone_frozen.toml"]
+include = ["signoff/pmon_eco2.limits.toml", "signoff/pmon_common.toml", "signoff/pmon_modes.toml", "signoff/pmon_eco2_alone_frozen.toml"]
 design = "build/eco/pmon_eco2_alone/design.json"
 patience = 2
 

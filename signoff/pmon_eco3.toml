@@ -1,6 +1,6 @@
 # Manitou-PMON sign-off configuration, ECO 3 level (metal-only)
 
-include = ["signoff/pmon_eco3.limits.toml", "signoff/pmon_common.toml", "signoff/pmon_eco3_frozen.toml"]
+include = ["signoff/pmon_eco3.limits.toml", "signoff/pmon_common.toml", "signoff/pmon_modes.toml", "signoff/pmon_eco3_frozen.toml"]
 design = "build/eco/pmon_eco3/design.json"
 patience = 2
 
