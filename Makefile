@@ -57,10 +57,11 @@ $(foreach index,1 2 3 4 5 6 7,$(eval $(call stage_rule,$(word $(index),$(STAGES)
 # Check the placed design against the floorplan and scan targets, or
 # another layout of the same floorplan
 FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/7_place.def
+FLOORPLAN_FIGURES ?= $(SYNTH_FIGURES)
 check-floorplan: SHELL := /bin/bash
 check-floorplan: $(LAYOUT_DIR)/7_place.odb
 	@echo "check: floorplan and scan of $(FLOORPLAN_CHECK_DEF)"
-	@DEF=$(FLOORPLAN_CHECK_DEF) SYNTH_FIGURES=$(SYNTH_FIGURES) \
+	@DEF=$(FLOORPLAN_CHECK_DEF) SYNTH_FIGURES=$(FLOORPLAN_FIGURES) \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB-'; \
 	    exit $${PIPESTATUS[0]}
 
@@ -249,6 +250,9 @@ check-clock-tree-fails: $(LAYOUT_DIR)/12_final.odb
 # ECO levels, each built from the patched sources and the routed base
 include eco/eco.mk
 
+# The 1.2 GHz speed grade
+include fast.mk
+
 # Reference model and testbench of each ECO level's patched copy
 .PHONY: eco-test signoff
 eco-test: $(ECO_DIR)/pmon_eco1/src/.eco_sources $(ECO_DIR)/pmon_eco2/src/.eco_sources $(ECO_DIR)/pmon_eco3/src/.eco_sources
@@ -262,9 +266,13 @@ eco-test: $(ECO_DIR)/pmon_eco1/src/.eco_sources $(ECO_DIR)/pmon_eco2/src/.eco_so
 # Sign-off: every level rebuilt from the sources to GDS with its views, the
 # sign-off command on each level, the own checks on each final layout, and
 # the own proofs of the ECO levels' reference netlists
-SIGNOFF_LEVELS ?= pmon pmon_eco1 pmon_eco2 pmon_eco3
+SIGNOFF_LEVELS ?= pmon pmon_eco1 pmon_eco2 pmon_eco3 pmon_fast
 SIGNOFF_JOBS ?= 8
-signoff: final eco eco-metal views $(ECO_DIR)/pmon_eco1/reference.v $(ECO_DIR)/pmon_eco2/reference.v $(ECO_DIR)/pmon_eco3/reference.v
+# The speed grade is built only when it is signed off
+SIGNOFF_FAST := $(filter pmon_fast,$(SIGNOFF_LEVELS))
+signoff: final eco eco-metal views-pmon views-pmon_eco2 views-pmon_eco3 check-views-same-pins-pmon_eco3 \
+        $(if $(SIGNOFF_FAST),pmon_fast-final views-pmon_fast) \
+        $(ECO_DIR)/pmon_eco1/reference.v $(ECO_DIR)/pmon_eco2/reference.v $(ECO_DIR)/pmon_eco3/reference.v
 	@for level in pmon_eco1 pmon_eco2; do \
 	    python3 scripts/eco_frozen.py --check --start $(LAYOUT_DIR)/12_final.def --final $(ECO_DIR)/$$level/final.def \
 	        --level $$level --out signoff/$${level}_frozen.toml || exit 1; \

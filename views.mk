@@ -1,7 +1,7 @@
 # Hand-off views
 
 VIEWS_DIR := build/views
-VIEW_LEVELS ?= pmon pmon_eco2 pmon_eco3
+VIEW_LEVELS ?= pmon pmon_eco2 pmon_eco3 pmon_fast
 VIEW_THREADS ?= 2
 VIEW_SDC := constraints/pmon.sdc
 VIEW_COMMON := flow/views.tcl flow/settings.tcl $(VIEW_SDC)
@@ -10,6 +10,10 @@ VIEW_COMMON := flow/views.tcl flow/settings.tcl $(VIEW_SDC)
 pmon_layout := build/pnr/12_final
 pmon_eco2_layout := build/eco/pmon_eco2/final
 pmon_eco3_layout := build/eco/pmon_eco3/final
+pmon_fast_layout := build/fast/pnr/12_final
+
+# Settings of a level's view sessions: the speed grade's are timed at its own period
+pmon_fast_view_env := FLOW_SETTINGS=flow/fast/settings.tcl PMON_CORE_PERIOD=833
 
 view_lowercase = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
@@ -17,17 +21,18 @@ view_lowercase = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 views: $(foreach level,$(or $(LEVEL),$(VIEW_LEVELS)),views-$(level)) $(if $(LEVEL),,check-views-same-pins)
 
-# The metal-only revision keeps the pins of the one it changes, shape for shape
-.PHONY: check-views-same-pins
-check-views-same-pins: $(VIEWS_DIR)/pmon_eco2/pmon.lef $(VIEWS_DIR)/pmon_eco3/pmon.lef
-	@echo "check: LEF pins of pmon_eco3 against pmon_eco2"
+# The metal-only revision and the speed grade keep the pins of pmon_eco2, shape for shape
+.PHONY: check-views-same-pins check-views-same-pins-pmon_eco3 check-views-same-pins-pmon_fast
+check-views-same-pins: check-views-same-pins-pmon_eco3 check-views-same-pins-pmon_fast
+check-views-same-pins-pmon_eco3 check-views-same-pins-pmon_fast: check-views-same-pins-%: $(VIEWS_DIR)/pmon_eco2/pmon.lef $(VIEWS_DIR)/%/pmon.lef
+	@echo "check: LEF pins of $* against pmon_eco2"
 	@python3 scripts/check_views.py --same-pins $^
 
 # Run one view session in the router: $(call run_view,LEVEL,LOG_NAME,SCRIPT,SETTINGS)
 define run_view
 	@mkdir -p $(VIEWS_DIR)/$(1)/logs
 	@echo "views: $(1) $(2), log in $(VIEWS_DIR)/$(1)/logs/$(2).log"
-	@IN=$($(1)_layout) VIEW_THREADS=$(VIEW_THREADS) $(4) \
+	@IN=$($(1)_layout) VIEW_THREADS=$(VIEW_THREADS) $($(1)_view_env) $(4) \
 	    $(ROUTER_RUN) $(3) > $(VIEWS_DIR)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/$(1)/logs/$(2).log; echo "views: $(1) $(2) FAILED"; exit 1; }
 endef

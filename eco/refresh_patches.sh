@@ -46,4 +46,8 @@ write_patch eco2 eco3 c d eco3
 cp -r bench_cases eco2_alone
 patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d eco2_alone -i "$root/eco/eco2.patch" > /dev/null \
     || { echo "refresh: eco/eco2.patch does not apply to the base alone"; exit 1; }
+# ECO 3 without ECO 1 (the speed grade's build without ECO 1) is eco/eco3_alone.patch, merged by hand
+# from eco/eco3.patch, since their bench lists differ: it must apply to ECO 2 on the base alone
+patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d eco2_alone -i "$root/eco/eco3_alone.patch" > /dev/null \
+    || { echo "refresh: eco/eco3_alone.patch does not apply to ECO 2 on the base alone; merge it again by hand"; exit 1; }
 echo "refresh: done; build each level with scripts/eco_sources.py to confirm"

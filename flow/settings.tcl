@@ -152,3 +152,12 @@ set fill_cells {}
 foreach tag $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
+
+# Settings of another level
+# FLOW_SETTINGS names files read after these, each overriding settings for
+# that level alone; the released levels set no such file.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  foreach settings_file $::env(FLOW_SETTINGS) {
+    source $settings_file
+  }
+}

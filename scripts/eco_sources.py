@@ -19,7 +19,11 @@ LEVELS = {
     "pmon_eco2": ["bench_cases", "eco1", "eco2"],
     "pmon_eco2_alone": ["bench_cases", "eco2"],
     "pmon_eco3": ["bench_cases", "eco1", "eco2", "eco3"],
+    # The speed grade synthesizes the shipping function afresh; its list may be given with --patches
+    "pmon_fast": ["bench_cases", "eco1", "eco2", "eco3"],
 }
+# Levels whose patch list --patches may replace
+OWN_LIST = {"pmon_fast"}
 
 
 def fail(message):
@@ -84,8 +88,15 @@ def rebase(path, prefix):
     return f"{prefix}/{path}"
 
 
-def write_design(out, design_path):
+def write_design(out, design_path, period_ns=None):
     design = json.loads((out / "design.json").read_text())
+    if period_ns is not None:
+        # A speed grade times clk_core at its own period
+        cores = [clock for clock in design["clocks"] if clock["port"] == "clk_core"]
+        if len(cores) != 1:
+            fail("design.json has no single clk_core clock to set the period of")
+        cores[0]["period_ns"] = period_ns
+        cores[0]["target_ns"] = period_ns
     # Keep the path as written, since build/ is usually a link out of the project
     prefix = pathlib.Path(os.path.relpath(os.path.abspath(out), ROOT)).as_posix()
     if prefix.startswith(".."):
@@ -115,21 +126,33 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path, help="folder for the patched copy")
     parser.add_argument("--design", type=pathlib.Path,
                         help="design file to write (default: design.json beside the --out folder)")
+    parser.add_argument("--patches", help="patch names, space-separated, in place of the level's list "
+                        f"(only for {', '.join(sorted(OWN_LIST))}); bench_cases must come first")
+    parser.add_argument("--period-ns", type=float, help="clk_core period for the design file")
     args = parser.parse_args()
+
+    patches = LEVELS[args.level]
+    if args.patches is not None:
+        if args.level not in OWN_LIST:
+            fail(f"--patches is not allowed for {args.level}, whose list is fixed")
+        patches = args.patches.split()
+        if not patches or patches[0] != "bench_cases":
+            fail("the patch list must start with bench_cases, which lets the bench read the copy's cases")
 
     out = args.out if args.out.is_absolute() else ROOT / args.out
     design_path = args.design or out.parent / "design.json"
 
-    print(f"eco sources: {args.level} into {out}", flush=True)
+    print(f"eco sources: {args.level} into {out}, patches {' '.join(patches)}", flush=True)
     fresh_folder(out)
     copy_sources(out)
-    for name in LEVELS[args.level]:
+    (out / "patches.txt").write_text(" ".join(patches) + "\n")
+    for name in patches:
         print(f"eco sources: applying eco/{name}.patch", flush=True)
         apply_patch(out, name)
 
     print("eco sources: regenerating the cases", flush=True)
     regenerate(out)
-    write_design(out, design_path if design_path.is_absolute() else ROOT / design_path)
+    write_design(out, design_path if design_path.is_absolute() else ROOT / design_path, args.period_ns)
     print(f"eco sources: {args.level} ready", flush=True)
     return 0
 

@@ -5,7 +5,7 @@ set -u
 
 jobs=${SIGNOFF_JOBS:-8}
 flags=${SIGNOFF_FLAGS:-}
-levels=${*:-pmon pmon_eco1 pmon_eco2 pmon_eco3}
+levels=${*:-pmon pmon_eco1 pmon_eco2 pmon_eco3 pmon_fast}
 out=build/signoff_levels
 mkdir -p "$out"
 failed=0
@@ -39,11 +39,22 @@ level_files() {
       def=build/pnr/12_final.def
       netlist=build/pnr/12_final.v
       chains=build/pnr/8_cts.chains
+      floorplan=build/pnr/1_floorplan.def
+      figures=build/pmon/synth/figures.txt
+      ;;
+    pmon_fast)
+      def=build/fast/pnr/12_final.def
+      netlist=build/fast/pnr/12_final.v
+      chains=build/fast/pnr/8_cts.chains
+      floorplan=build/fast/pnr/1_floorplan.def
+      figures=build/fast/synth/figures.txt
       ;;
     *)
       def=build/eco/$1/final.def
       netlist=build/eco/$1/final.v
       chains=build/eco/$1/final.chains
+      floorplan=build/pnr/1_floorplan.def
+      figures=build/pmon/synth/figures.txt
       ;;
   esac
 }
@@ -97,7 +108,7 @@ done
 for level in $levels; do
   mkdir -p "$out/$level"
   level_files "$level"
-  for file in "$def" "$netlist" "$chains"; do
+  for file in "$def" "$netlist" "$chains" "$floorplan" "$figures"; do
     if [ ! -f "$file" ]; then
       report "$level" files FAIL "$file is missing"
     fi
@@ -109,9 +120,15 @@ for level in $levels; do
   pattern='^(insertion_delay_ps|skew_ps)'
   own_check "$level" clock-tree check-clock-tree CLOCK_TREE_DEF="$def"
   pattern='^cells: (slvt_share_pct|start_utilization_pct)'
-  own_check "$level" cells check-cells CELLS_PLACED_DEF="$def"
+  own_check "$level" cells check-cells CELLS_PLACED_DEF="$def" CELLS_FLOORPLAN_DEF="$floorplan"
   pattern='all passed'
-  own_check "$level" floorplan check-floorplan FLOORPLAN_CHECK_DEF="$def"
+  own_check "$level" floorplan check-floorplan FLOORPLAN_CHECK_DEF="$def" FLOORPLAN_FIGURES="$figures"
+
+  # The speed grade drops into the released slot: its LEF pins equal pmon_eco2's
+  if [ "$level" = pmon_fast ]; then
+    pattern='PIN sections'
+    own_check "$level" pins check-views-same-pins-pmon_fast
+  fi
 
   # The metal-only revision keeps the taped-out placement, and its bench run passes on the netlist
   if [ "$level" = pmon_eco3 ]; then
