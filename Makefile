@@ -183,7 +183,8 @@ early-check: $(LAYOUT_DIR)/7_place.odb
 	@signoff run signoff/pmon.toml --early $(LAYOUT_DIR)/7_place.def -j 6
 
 # Everything that CI runs
-check: tools-present model-test generated-check unit-test bench-signoff place equivalence-placed early-check check-floorplan check-floorplan-fails check-grid-fails check-gate-fails check-tree-fails
+check: tools-present model-test generated-check unit-test bench-signoff place equivalence-placed early-check check-floorplan check-floorplan-fails check-grid-fails check-gate-fails check-tree-fails \
+        pmon_fast-place check-fast-pins check-fast-pins-fails
 	@echo "check: all passed"
 
 # Clock tree, routing and the final layout

@@ -23,7 +23,7 @@ pmon_fast_no_eco1_patches := $(FAST_NO_ECO1_PATCHES)
 FAST_LEVELS := pmon_fast pmon_fast_no_eco1
 
 # Flow files that every stage reads, besides its own script
-FAST_FLOW_INPUTS := $(FLOW_COMMON) $(FAST_SETTINGS) flow/constraints.tcl flow/check_timing.tcl flow/check_supply.tcl \
+FAST_FLOW_INPUTS := $(FLOW_COMMON) $(FAST_SETTINGS) flow/fast/pins.txt flow/constraints.tcl flow/check_timing.tcl flow/check_supply.tcl \
     flow/check_grid.tcl flow/scenes.tcl flow/macro_clocks.tcl tools/pnr_cts.tcl $(SDC)
 
 # Environment of a speed-grade flow session
@@ -82,10 +82,74 @@ $($(1)_dir)/pnr/$(2).odb: $($(1)_dir)/pnr/$(2).hash
 	    || { rm -f $($(1)_dir)/pnr/$(2).odb; tail -30 $($(1)_dir)/pnr/$(2).log; echo "layout: $(1) $(2) FAILED"; exit 1; }; \
 	echo "layout: $(1) $(2) done in $$$$(( $$$$(date +%s) - start )) s"
 endef
-FAST_STAGES := 1_floorplan 2_taps 3_grid 4_scan 5_global_place 6_stitch 7_place 8_cts 9_global_route 10_route 11_eco 12_final
-$(foreach level,$(FAST_LEVELS),$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12,\
+# The speed grade places its pins from the released slot's record after the floorplan
+1_pins_script := fast/pins
+FAST_STAGES := 1_floorplan 1_pins 2_taps 3_grid 4_scan 5_global_place 6_stitch 7_place 8_cts 9_global_route 10_route 11_eco 12_final
+$(foreach level,$(FAST_LEVELS),$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12 13,\
     $(eval $(call fast_stage_rule,$(level),$(word $(index),$(FAST_STAGES)),$(filter-out _,$(word $(index),_ $(FAST_STAGES)))))))
 
 # Merge the cell layouts into the routed layout
 build/fast/pnr/12_final.gds: build/fast/pnr/12_final.odb flow/stream.py
 	$(call stream_gds,build/fast/pnr/12_final.def,$@,build/fast/pnr/12_final_gds.log)
+
+# Setup by class and clock arrivals by unit of one stage, at SS and FF, each
+# corner in a session of its own: make fast-classes [FAST_CLASS_LEVEL=...]
+# [FAST_CLASS_STAGE=...]. A routed stage is timed from its own SPEF, a placed
+# one from the placement estimate; the stages before the tree are timed with
+# ideal clocks.
+FAST_CLASS_LEVEL ?= pmon_fast
+FAST_CLASS_STAGE ?= 11_eco
+fast_class_parasitics = $(if $(filter 10_route 11_eco,$(1)),$($(FAST_CLASS_LEVEL)_dir)/pnr/$(1).spef,placement)
+fast_class_tree = $(if $(filter 1_% 2_% 3_% 4_% 5_% 6_% 7_%,$(1)),0,1)
+.PHONY: fast-classes released-classes
+fast-classes:
+	@for corner in SS FF; do \
+	    IN=$($(FAST_CLASS_LEVEL)_dir)/pnr/$(FAST_CLASS_STAGE) OUT=$($(FAST_CLASS_LEVEL)_dir)/pnr/$(FAST_CLASS_STAGE) CORNER=$$corner \
+	    PARASITICS=$(call fast_class_parasitics,$(FAST_CLASS_STAGE)) CLOCK_TREE_BUILT=$(call fast_class_tree,$(FAST_CLASS_STAGE)) \
+	    SDC=$(SDC) FLOW_THREADS=4 $(fast_flow_env) $(ROUTER_RUN) flow/fast/path_classes.tcl \
+	        > $($(FAST_CLASS_LEVEL)_dir)/pnr/$(FAST_CLASS_STAGE)_classes_$$corner.log 2>&1 \
+	    || { tail -20 $($(FAST_CLASS_LEVEL)_dir)/pnr/$(FAST_CLASS_STAGE)_classes_$$corner.log; exit 1; }; \
+	    cat $($(FAST_CLASS_LEVEL)_dir)/pnr/$(FAST_CLASS_STAGE)_$$corner.classes; \
+	done
+
+# The released pmon_eco3, routed at 909 ps, timed at the speed grade's period
+# from its extracted parasitics: the plan's starting point
+released-classes: build/eco/pmon_eco3/final.odb
+	@test -f build/eco/pmon_eco3/final.spef || { echo "classes: no build/eco/pmon_eco3/final.spef"; exit 1; }
+	@mkdir -p build/fast/released
+	@for corner in SS FF; do \
+	    IN=build/eco/pmon_eco3/final OUT=build/fast/released/pmon_eco3_833 CORNER=$$corner PARASITICS=build/eco/pmon_eco3/final.spef \
+	    SDC=$(SDC) FLOW_THREADS=4 PMON_CORE_PERIOD=$(FAST_PERIOD_PS) $(ROUTER_RUN) flow/fast/path_classes.tcl \
+	        > build/fast/released/classes_$$corner.log 2>&1 || { tail -20 build/fast/released/classes_$$corner.log; exit 1; }; \
+	    cat build/fast/released/pmon_eco3_833_$$corner.classes; \
+	done
+
+# Picture of the speed grade's routed layout, drawn large and scaled down as
+# the base's
+.PHONY: picture-fast
+picture-fast: doc/layout_fast.png
+doc/layout_fast.png: build/fast/pnr/12_final.odb flow/picture.tcl
+	@IN=build/fast/pnr/12_final.def OUT=$(abspath build/fast/pnr)/layout.png PICTURE_LAYERS="M6 M7" PICTURE_HEIGHT=1000 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/fast/pnr/picture.log 2>&1 \
+	    || { tail -20 build/fast/pnr/picture.log; exit 1; }
+	@convert build/fast/pnr/layout.png -resize 900x -colors 32 $@
+	@echo "picture: $@ from build/fast/pnr/layout.png"
+
+# The speed grade's signal pins must equal the released slot's record
+FAST_PINS_DEF ?= build/fast/pnr/7_place.def
+.PHONY: check-fast-pins check-fast-pins-fails
+check-fast-pins: build/fast/pnr/7_place.odb
+	@python3 scripts/pin_record.py --check --def $(FAST_PINS_DEF) --record flow/fast/pins.txt
+
+# The check must fail on a copy of the placed layout with irq moved by one track
+check-fast-pins-fails: build/fast/pnr/7_place.odb
+	@echo "pins: a copy of $(FAST_PINS_DEF) with irq moved by 0.144 um, which must fail"
+	@mkdir -p build/fast/pins_damaged
+	@awk '/^    - irq / { inside = 1 } inside && /PLACED \(/ { sub(/PLACED \( [0-9]+/, "PLACED ( " ($$4 + 144)); inside = 0 } { print }' \
+	    $(FAST_PINS_DEF) > build/fast/pins_damaged/placed.def
+	@status=0; python3 scripts/pin_record.py --check --def build/fast/pins_damaged/placed.def --record flow/fast/pins.txt \
+	    > build/fast/pins_damaged/check.log 2>&1 || status=$$?; cat build/fast/pins_damaged/check.log; \
+	    if [ $$status -eq 0 ]; then echo "pins: the moved pin passed"; exit 1; fi; \
+	    grep -q '^pins: irq is ' build/fast/pins_damaged/check.log && grep -q '^pins: FAIL, 1 of ' build/fast/pins_damaged/check.log \
+	        || { echo "pins: failed for another reason"; exit 1; }; \
+	    echo "pins: the moved pin failed, as it must"
