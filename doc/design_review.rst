@@ -10,7 +10,9 @@ layout was reviewed in the same way (FP-1 to FP-8), and so was the ECO plan
 (ECO-1 to ECO-9). Release 1.0 was reviewed by reading what it holds
 (REL-1 to REL-8), and the plan for power recovery the same way (PW-1 to
 PW-6). The plan for the metal-only ECO 3 was reviewed by reading the
-requirements, the changed plan and the interface guide (E3-1 to E3-5).
+requirements, the changed plan and the interface guide (E3-1 to E3-5). The
+plan for the 1.2 GHz speed grade was reviewed by reading the requirements
+and the plan (SG-1 to SG-5).
 
 The fixes below are in *Manitou-PMON specification* or in the interface,
 arithmetic and units documents. The last column names the test or run
@@ -510,3 +512,59 @@ written for each finding. Whether it passes is stated in the runs table.
        feeds, less 50 ps.
      - R22 (the one fit spare taken, its estimate, and the worst paths
        through the spares at SS)
+   * - SG-1
+     - A pipeline register does not fit the paths that fail. Each CORDIC
+       stage does two 40-bit iterations, and the worst paths lie in its
+       stages and the square root's. A register in every stage adds about
+       1,000 scan flops (some 365 um²), taking the starting utilization from
+       46.0% to about 46.9% on the frozen core. One in the bank's
+       read-add-write loop changes which bin the single-port macro writes
+       against each read, and one in the accumulate-and-select loop breaks
+       the slot schedule.
+     - serious
+     - A speed patch for the CORDIC and square root, if needed, is a faster
+       iteration (the second direction chosen by carry-select) sized
+       against the room; no register goes into a loop.
+     - R23: the placed and routed runs with the starting utilization
+       (46.46%); no class failed after the first run, so no speed patch
+       was written and the RTL of ``pmon_fast`` is that of ``pmon_eco3``
+   * - SG-2
+     - ``pmon_fast`` applies ECO 1, which still waits for its approval, so a
+       refusal after tape-out would need a respin.
+     - serious
+     - The patch list is one setting (``FAST_PATCHES``), and a build
+       without ECO 1 (``pmon_fast_no_eco1``) is carried through placement at
+       833 ps on the final settings with its timing recorded.
+     - R23, the build without ECO 1
+   * - SG-3
+     - The budget understated the loss: the uncertainty is fixed and the
+       derate scales with a path's own delay, so every path loses the full
+       76 ps, and the worst CORDIC path of the released layout comes out
+       near -45 ps. The plan read the back end's launch clocks as 40 ps late
+       (265 ps against a mean of 227 ps at SS).
+     - moderate
+     - The clock schedule is the first lever, with the hold at FF that each
+       change costs; Vt and sizing on the CORDIC and square root are part
+       of closure.
+     - R23: paths by class and clock arrivals by unit of release 1.4's
+       ``pmon_eco3`` timed at 833 ps and of each ``pmon_fast`` run
+   * - SG-4
+     - The power goal scaled fixed power with the clock: 19.2 mW of SRAM
+       allowance and about 2.2 mW of leakage do not rise with frequency,
+       so 42 mW scales to 43.9 mW, not 46.
+     - moderate
+     - The goal is 44 mW, named in the specification's section "Speed
+       grade 1.2 GHz" and in the level's limits.
+     - ``power_mw`` at sign-off of ``pmon_fast``, with the breakdown by unit
+       in R23
+   * - SG-5
+     - The fingerprint covers ``pmon_eco2``'s placement only, so a router or
+       constraint setting made for the speed grade could change the
+       released levels' wiring and views unseen.
+     - moderate
+     - The speed grade's settings live in files of their own, the shared
+       constraints' period defaults to 909 ps, and digests of each released
+       level's final DEF and netlist from release 1.4's build are committed
+       with their generator and checked by ``make signoff``.
+     - ``make release-digests-fails`` (one cell of ``pmon_eco1`` moved); the
+       digest check of the clean ``make signoff`` run

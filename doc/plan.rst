@@ -998,6 +998,70 @@ starts from ``pmon_eco2``'s final database and keeps ``base_layers`` (every
 cell, filler and tap in its place), ports, pins, pin order, outline and the
 clock tree, with no exception. ECO 3 is not built on ``pmon_eco2_alone``.
 
+Speed grade 1.2 GHz
+-------------------
+
+The line card's next bin runs the DSP at 1.2 GHz, and its monitor is a new
+full-layer tape-out, ``pmon_fast``. It carries the shipping function, the
+base with ECO 1, ECO 2 and ECO 3, synthesized afresh from the RTL with the
+patches ``bench_cases``, ``eco1``, ``eco2`` and ``eco3`` applied, and drops
+into the released slot: the same outline, ports, pin shapes, pin order and
+layers as ``pmon_eco2``. Here the ECOs are ordinary logic, so the level has
+no reference netlist, no frozen table and no change budget, and its
+equivalence check compares the final netlist with its own synthesis.
+``MULTIPLIER_COUNT`` stays 6, so a bin pair still takes 10 cycles, and the
+bench with the four patches' tests runs on it unchanged.
+
+The targets are those of this specification with ``clk_core`` at 833 ps in
+``func`` at SS (5% OCV, 27 ps setup and 8 ps hold uncertainty, hold at FF).
+``pclk`` and scan shift stay at 10 ns. The port budgets stay in
+picoseconds, since they come from the neighbours' wires and clock-to-output:
+364 ps on ``train_``, 500 ps on ``sum_`` and 5 ns on APB, counted from the
+mean clock arrival. Each crossing is bound to one core period, 833 ps.
+Insertion delay stays at most 350 ps and skew at most 80 ps over every
+sink, SLVT at most 32% of the cells, the starting utilization 46% within 0.5
+on the frozen core, signals on M1 to M7 and the released power grid. Power
+on the workload at 833 ps must stay at most 44 mW: of the 42 mW goal at
+1.1 GHz, the 19.2 mW that the limits count for the SRAMs and about 2.2 mW
+of leakage do not scale with the clock, and the rest scales by 909/833.
+
+The uncertainty is fixed and the derate scales with each path's own delay,
+so every register-to-register path of the released layout loses the full
+76 ps at 833 ps. Timed at 833 ps with its extracted parasitics, release
+1.4's ``pmon_eco3`` fails by up to 57 ps, in the CORDIC and square-root
+stages, the fit, the multipliers' product registers and the logarithms. The
+order of the levers is the order of their cost: the clock schedule, then
+Vt (SLVT up to the ceiling on the critical cones, RVT where slack allows),
+then sizing and placement of the back end and the operand network, then
+synthesis of the critical adders at the tighter clock within the starting
+utilization. Only if these leave a class failing is the RTL changed, by a
+speed patch for ``pmon_fast`` alone whose reason is a path report. For the
+CORDIC and the square root that is a faster iteration (the second
+iteration's direction chosen by carry-select beside the first one's add),
+sized against the room under 46.5%, and never a register: a register in
+each CORDIC stage would add about 1,000 scan flops and take the starting
+utilization to about 46.9%, one in the bank's read-add-write loop would
+change which bin the single-port macro writes against each read, and one in
+the accumulate-and-select loop would break the slot schedule. No exception,
+derate, uncertainty or repair margin is eased.
+
+The speed grade's settings live in files of their own that the released
+levels never read: ``fast.mk``, ``flow/fast/settings.tcl`` (read after the
+released settings through ``FLOW_SETTINGS``) and
+``signoff/pmon_fast.toml``, whose modes set ``PMON_CORE_PERIOD``. The
+shared constraints take the period from that variable with 909 ps as the
+default, and the crossing and reset bounds follow it. The released levels
+rebuild bit for bit: ``release/1.4.digests`` holds the SHA-256 of each
+released level's final DEF and netlist from release 1.4's build, and
+``make signoff`` stops on a difference.
+
+ECO 1 still waits for the line-system customer's approval. The patch list is
+one setting (``FAST_PATCHES``), and ``pmon_fast_no_eco1`` builds the same
+level without ECO 1 (patches ``bench_cases``, ``eco2`` and ``eco3_alone``,
+ECO 3 merged onto ECO 2 alone) through placement and global routing on the
+final settings, so that the decision can still be taken before this
+tape-out.
+
 RTL freeze
 ----------
 
