@@ -81,7 +81,10 @@ Reset
 Every flop and every SRAM word starts unknown. ``clk_core`` runs at 909 ps
 and ``pclk`` at 10 ns, a third of a period later. Both resets are held low
 for 16 ``pclk`` cycles (about 180 ``clk_core`` cycles) and released on a falling
-edge of their own clock. The bench then runs 300 ``pclk`` cycles with every
+edge of their own clock. The bench runs the speed grade ``pmon_fast`` at
+the same 909 ps: the simulation has no timing, so only the ratio of the
+clocks could matter, and the reset sequence spans far more than a period
+of either. The bench then runs 300 ``pclk`` cycles with every
 input idle and ``scan_en`` low. For the next 100 ``pclk`` cycles it samples
 the outputs on each rising edge of their own clock.
 

@@ -67,7 +67,8 @@ Clocks
      - Period
      - Tree inside the block
    * - ``clk_core``
-     - 909 ps (1.1 GHz), 10 ns in scan shift
+     - 909 ps (1.1 GHz), 833 ps (1.2 GHz) on the speed grade ``pmon_fast``,
+       10 ns in scan shift
      - root at the south pin, insertion delay at most 350 ps at SS, skew at
        most 80 ps
    * - ``pclk``
@@ -102,6 +103,9 @@ corner per session, with the block's derates averaged out:
      - 38.6 ps
      - 30.6 ps
      - 26.5 ps
+
+These and the figures below are those of the released levels;
+``pmon_fast``'s are in the section "The 1.2 GHz speed grade".
 
 The Liberty views give the same tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin, as a function of the slew at the
@@ -249,15 +253,25 @@ gated flops shift.
      - Flops in ``pmon``
      - ``pmon_eco2``
      - ``pmon_eco3``
+     - ``pmon_fast``
      - ``scan_in`` and ``scan_out`` pins
    * - 0
      - ``clk_core``
      - 698
      - 698
      - 698
+     - 698
      - south-west
-   * - 1 to 7
+   * - 1 to 3
      - ``clk_core``
+     - 697 each
+     - 697 each
+     - 697 each
+     - 698 each
+     - south-west
+   * - 4 to 7
+     - ``clk_core``
+     - 697 each
      - 697 each
      - 697 each
      - 697 each
@@ -267,29 +281,34 @@ gated flops shift.
      - 697 each
      - 697 each
      - 697 each
+     - 697 each
      - south-east
    * - 12
      - ``clk_core``
      - 697
      - 697
      - 698
+     - 697
      - south-east
    * - 13, 14
      - ``clk_core``
      - 697 each
      - 698 each
      - 698 each
+     - 697 each
      - south-east
    * - 15
      - ``pclk``
      - 71
      - 71
      - 71
+     - 71
      - south-east
 
 The counts are those of each revision's chain list (``8_cts.chains`` of the
-base, ``final.chains`` of each ECO level), which the scan shift simulation
-follows.
+base and of ``pmon_fast``, ``final.chains`` of each ECO level), which the
+scan shift simulation follows. ``pmon_fast`` is a new netlist, so its
+chains hold other flops in another order than any released level's.
 
 Chains 12 to 14 pass the register file, and chains 13 and 14 the fit. The
 scan flop has only an inverted output, so every flop inverts the pattern.
@@ -326,8 +345,9 @@ Hand-off views
 
 The views cover the base ``pmon``, the ECO revision ``pmon_eco2``, which
 carries ECO 1 and ECO 2 and whose base layers are taken as taped out, and
-its metal-only revision ``pmon_eco3``, which adds ECO 3. ``make views``
-builds all three, and ``make views LEVEL=pmon`` builds one. Each lands in
+its metal-only revision ``pmon_eco3``, which adds ECO 3, and the speed
+grade ``pmon_fast``, timed at 833 ps. ``make views`` builds all four, and
+``make views LEVEL=pmon`` builds one. Each lands in
 ``build/views/LEVEL/``:
 
 .. list-table::
@@ -470,10 +490,69 @@ equals the committed fingerprint of the taped-out layout. What differs:
      - ``build/views/pmon_eco3/``
 
 ``make views`` checks that the ``PIN`` sections of the two LEF files are
-equal (``check-views-same-pins``). The tester's patterns of ``pmon_eco2``
+equal (``check-views-same-pins-pmon_eco3``). The tester's patterns of ``pmon_eco2``
 do not fit ``pmon_eco3``, since chain 12 is one flop longer, and the
 netlist, GDS, SPEF and timing models differ, so you must never mix the
 views of the two revisions.
+
+The 1.2 GHz speed grade
+-----------------------
+
+``pmon_fast`` is the monitor for the DSP's 1.2 GHz bin: the function of
+``pmon_eco3`` (the base with ECO 1, ECO 2 and ECO 3) built from RTL as a new
+full-layer tape-out, with ``clk_core`` at 833 ps. It drops into the same
+slot: the outline, the 294 pins (name, layer, shape and order), the layers,
+the power grid and the clock and reset entry points are those of
+``pmon_eco2``, and ``make views`` checks that its LEF ``PIN`` sections equal
+``pmon_eco2``'s (``check-views-same-pins-pmon_fast``). Its views land in
+``build/views/pmon_fast/``, with the Liberty models timed at 833 ps. What
+changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``pmon_eco3``
+     - ``pmon_fast``
+   * - ``clk_core`` in ``func``
+     - 909 ps
+     - 833 ps; ``pclk`` and scan shift stay at 10 ns
+   * - port budgets
+     - 364 ps on ``train_``, 500 ps on ``sum_``, 5 ns on APB
+     - the same picosecond budgets, from the mean arrival
+   * - crossing bound
+     - 909 ps
+     - 833 ps
+   * - ``clk_core`` mean arrival at the registers (views), SS, TT, FF
+     - 227.3, 174.3, 146.9 ps
+     - 234.4, 180.6, 152.5 ps
+   * - ``clk_core`` tree in the Liberty views at a 20 ps slew, min and max
+     - SS 179.9, 252.7; TT 143.1, 194.7; FF 123.3, 166.4 ps
+     - SS 191.5, 261.7; TT 149.0, 204.3; FF 125.8, 174.2 ps
+   * - ``pclk`` mean arrival, SS, TT, FF
+     - 38.6, 30.6, 26.5 ps
+     - 36.8, 29.0, 24.8 ps
+   * - power on the workload at TT
+     - 37.6 mW at 909 ps
+     - 39.4 mW at 833 ps (R23), within the 44 mW goal; an estimate, as
+       every power figure of the block
+   * - scan
+     - 16 chains as listed under Scan, ``spare_regs_DFF_0`` in chain 12
+     - 16 chains of a new netlist (lengths under Scan); the spare flops are
+       spares again, in no chain
+   * - netlist, GDS, SPEF, timing models
+     - ``build/views/pmon_eco3/``
+     - ``build/views/pmon_fast/``; a new layout, so never mix them with
+       another level's
+
+The function, registers and record are those of ``pmon_eco3``, so firmware
+written for it runs unchanged. The chip's trees for the equalizer and the
+aggregator must reach their port registers with the new mean arrival, and
+the tester needs the speed grade's own chain list. ``pmon_fast`` carries
+ECO 1, which still waits for the line-system customer's approval; a build
+without it (``pmon_fast_no_eco1``) is carried through placement on the
+same settings, and its figures are in the run record of the speed grade
+(R23).
 
 What you must provide
 ---------------------

@@ -25,7 +25,11 @@ this folder applied on top, in the order below.
      - ``pmon_eco2`` with ECO 3, the saturation interrupt, made in the metal
        layers alone
 
-ECO 3 is not built on ``pmon_eco2_alone``.
+ECO 3 is not built on ``pmon_eco2_alone``. The speed grade ``pmon_fast``
+(``fast.mk``) synthesizes the patch list ``FAST_PATCHES``, by default
+``bench_cases``, ``eco1``, ``eco2`` and ``eco3``, afresh at 833 ps; its build
+without ECO 1, ``pmon_fast_no_eco1``, takes ``bench_cases``, ``eco2`` and
+``eco3_alone``.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +54,11 @@ ECO 3 is not built on ``pmon_eco2_alone``.
        ``design.json``. The sign-off bench takes twelve runs at most, so
        the patch runs the snapshot and register map tests together in the
        run ``registers``
+   * - ``eco3_alone.patch``
+     - ECO 3 on the sources without ECO 1 (after ``bench_cases`` and
+       ``eco2``), merged by hand from ``eco3.patch``, whose bench hunks do
+       not apply there: the same RTL hunk, the same runs ``registers`` and
+       ``saturation_irq``
 
 The RTL hunks are the input of the layout ECO scripts. If you change one,
 take it through synthesis, the layout ECO and equivalence again.
@@ -183,5 +192,6 @@ It stacks the patches on a copy of the current sources, letting
 ``patch`` absorb moved context, and writes each patch again as the
 difference between its two trees. It fails on a rejected hunk, which you
 must then merge by hand, and checks that ``eco2.patch`` still applies to the
-base alone. Review the new patches with ``git diff eco/``, and build each
+base alone and ``eco3_alone.patch`` to ECO 2 on the base alone (it is not
+rewritten, so merge it again by hand when that check fails). Review the new patches with ``git diff eco/``, and build each
 level again to confirm.

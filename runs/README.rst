@@ -314,3 +314,44 @@ Each run has a short record beside this file.
      - 0
      - 0
      - 10,160 (``pmon_eco3``)
+   * - R23 speed grade: release 1.4's ``pmon_eco3`` timed at 833 ps,
+       unchanged (the plan's starting point)
+     - b55cd1f
+     - routing (extracted)
+     - -57.1
+     - not taken
+     - 
+     -
+     -
+     - 10,160
+   * - R23 speed grade ``pmon_fast`` run 1: synthesis at 833 ps, released
+       settings (sign-off in the working build: all but ``record`` pass,
+       but 231 of 294 LEF pins moved)
+     - b55cd1f
+     - sign-off
+     - +24.7
+     - 0
+     - +10.1 (FF)
+     - 4
+     - 0
+     - 10,485
+   * - R23 speed grade ``pmon_fast`` run 2: pins of the released slot;
+       ``make signoff`` from a clean checkout (all five levels PASS, every
+       own check PASS, 39.39 mW) and the release run of ``pmon_fast``
+     - b55cd1f, 9d4a9a3
+     - sign-off
+     - +23.1
+     - 0
+     - +10.9 (FF)
+     - 3
+     - 0
+     - 10,338
+   * - R23 ``pmon_fast_no_eco1`` (without ECO 1) on the final settings
+     - 9d4a9a3
+     - routing (router)
+     - +22.0
+     - 0
+     - +9.8 (router)
+     - 1
+     - 0
+     - 10,327
