@@ -54,21 +54,35 @@ H^H H of A, 34-bit signed::
     r_re = a11r a12r + a11i a12i + a21r a22r + a21i a22i
     r_im = a11r a12i - a11i a12r + a21r a22i - a21i a22r
 
-M is renormalized as one block: ``m`` is the smallest count of redundant
-sign bits over its eight 34-bit values (0 to 33, or 34 where all are zero),
-and each value becomes the 16-bit ``(v << m) >>> 18`` on a 64-bit signed
-intermediate. Call the results N11 to N22. Then, with complex 17-bit sums
-shifted back to 16 bits::
+The trace is taken from M renormalized as one block: ``m`` is the smallest
+count of redundant sign bits over its eight 34-bit values (0 to 33, or 34
+where all are zero), and each value becomes the 16-bit ``(v << m) >>> 18``
+on a 64-bit signed intermediate. Call the results N11 to N22. Then, with
+complex 17-bit sums shifted back to 16 bits and applied to the real and
+imaginary parts separately::
 
-    t = (N11 + N22) >>> 1          d = (N11 - N22) >>> 1
+    t = (N11 + N22) >>> 1
 
-applied to the real and imaginary parts separately, and s^2 is formed from
-the renormalized M, 34-bit signed::
+The half difference of the diagonal is taken exactly, 34-bit signed::
+
+    D = (M11 - M22) >>> 1
+
+At a small phase difference D, M12 and M21 are far smaller than the
+diagonal, so they are renormalized as a group of their own: ``ms`` is the
+smallest count of redundant sign bits over the six 34-bit values D_re,
+D_im, M12_re, M12_im, M21_re and M21_im (0 to 33, or 34 where all are zero),
+and each becomes the 16-bit ``(v << ms) >>> 18``. Call the results dr, di,
+n12r, n12i, n21r and n21i. ``ms`` is never below ``m``, and the scale of the
+group against the block is carried as::
+
+    s_shift = min(31, ms - m)                       5-bit unsigned
+
+s^2 is formed at the scale of the group, 34-bit signed::
 
     s2_re = dr dr - di di + n12r n21r - n12i n21i
     s2_im = dr di + di dr + n12r n21i + n12i n21r
 
-The slot passes on t, s2, p, q, r and the two shifts (of A and B).
+The slot passes on t, s2, s_shift, p, q, r and the two shifts (of A and B).
 
 CORDIC
 ------
@@ -111,7 +125,8 @@ For slot k (0 to 510)::
     (R1, phi) = vec(s2_re, s2_im)
     u         = (isqrt(R1) x KINV3) >> 16        isqrt: floor of the square root
     (s_re, s_im) = rot(u, phi >>> 1)
-    l1 = t + s,  l2 = t - s                       18-bit signed, each part
+    s' = s >>> s_shift                            each part, taken as 18-bit signed
+    l1 = t + s',  l2 = t - s'                     18-bit signed, each part
     P_re = l1_re l2_re + l1_im l2_im
     P_im = l1_im l2_re - l1_re l2_im              P = l1 conj(l2)
     (R3, theta) = vec(P_re, P_im)
@@ -235,7 +250,8 @@ tolerances on its test cases:
    * - mean DGD
      - 1% plus 3 units
 
-The per-pair DGD tolerance holds up to 25 dB of PDL. At 30 dB it is missed
-by 56 of 3,066 pairs in the model's test (the worst by 11.8 times), because
-M is renormalized to 16 bits as one block and its small elements keep only a
-few bits. The test stays in the model's suite as a listed miss.
+The per-pair DGD tolerance holds up to 25 dB of PDL, at small DGD as at
+large (the model's tests draw phase differences of 2 mrad to 1.5 rad a bin
+pair). At 30 dB it is missed by 15 of
+3,066 pairs in the model's test (the worst by 5.0 times). The test stays in
+the model's suite as a listed miss.

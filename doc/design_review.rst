@@ -171,8 +171,11 @@ written for each finding. Whether it passes is stated in the runs table.
        error.
      - moderate
      - ``CORE_RESET`` at 0x040 lives on ``pclk`` and is served during core
-       reset.
-     - run ``reset_core``
+       reset. ``SEEN`` is set once on the rise of the synchronized reset
+       flag, not in every cycle that the flag is up, so a write of one
+       clears it and lowers ``irq`` while the reset lasts.
+     - run ``reset_core``, which clears ``SEEN`` during a 60-cycle core
+       reset
    * - SR-6
      - A carrier without signal gives undefined results (zero denominators,
        logarithm of zero) with no flag in the record.
@@ -286,7 +289,8 @@ written for each finding. Whether it passes is stated in the runs table.
    * - ECO-4
      - The core-reset interrupt could not be cleared during core reset.
      - serious
-     - Already fixed in the base (SR-5). No change.
+     - Fixed in the base (SR-5), whose ``CORE_RESET`` every level carries.
+       No change in the ECOs.
      - run ``reset_core`` on the ECO levels' benches and netlists
    * - ECO-5
      - A core reset shorter than a ``pclk`` period went unreported.

@@ -109,9 +109,13 @@ Solver
 The solver visits 512 slots per sweep. Slot k reads bin k from one bank and
 bin k+1 from the other in the same cycle. Slot 511 has no pair and yields
 PDL only. For each slot it forms M = H(k+1)·adj H(k) and Hᴴ·H of bin k. The
-eigenvalues of M are t ± s, with t half its trace. s² is formed from the
-renormalized M as ((M11 - M22)/2)² + M12·M21 rather than as t² - det M,
-because those two terms nearly cancel when the phase difference is small.
+eigenvalues of M are t ± s, with t half its trace. s² is formed as
+((M11 - M22)/2)² + M12·M21 rather than as t² - det M, because those two
+terms nearly cancel when the phase difference is small. For the same reason
+the half difference and the off-diagonal terms are renormalized as a group
+of their own, apart from the trace, and s is shifted back to the trace's
+scale before the eigenvalues are formed (*Manitou-PMON arithmetic*, section
+"Solver, per slot").
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +126,7 @@ because those two terms nearly cancel when the phase difference is small.
      - 32
    * - Hᴴ·H of bin k (p, q and complex r), 4 sums of four
      - 16
-   * - s² from the renormalized M, 2 sums of four
+   * - s² from the renormalized group, 2 sums of four
      - 8
    * - Total
      - 56

@@ -140,6 +140,9 @@ outputs for slot k come a fixed number of cycles later, in slot order:
    * - ``s2_re``, ``s2_im``
      - 34 each
      - s^2
+   * - ``s_shift``
+     - 5
+     - scale of s^2's group against t
    * - ``p``, ``q``, ``r_re``, ``r_im``
      - 34 each
      - H^H H of bin k

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/design.json b/design.json
---- a/design.json	2026-12-22 20:04:14.706399300 +0000
-+++ b/design.json	2026-12-22 20:04:14.722624255 +0000
+--- a/design.json	2026-12-25 10:08:29.361563423 +0000
++++ b/design.json	2026-12-25 10:08:29.389064281 +0000
 @@ -75,7 +75,8 @@
        "+test=hold",
        "+test=snapshot",
@@ -12,9 +12,9 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/design.json b/desig
    },
    "spec": "doc/plan.rst",
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/model/pmon_model.py b/model/pmon_model.py
---- a/model/pmon_model.py	2026-12-22 20:04:14.699574543 +0000
-+++ b/model/pmon_model.py	2026-12-22 20:04:14.722941745 +0000
-@@ -202,7 +202,13 @@
+--- a/model/pmon_model.py	2026-12-25 10:08:29.352894007 +0000
++++ b/model/pmon_model.py	2026-12-25 10:08:29.389468708 +0000
+@@ -205,7 +205,13 @@
  
  # Weight
  
@@ -28,7 +28,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/model/pmon_model.py
      reference = 2 * max(0, 12 - window_log2)
      total = max(0, shift_a + shift_b - reference)
      if total >= 16:
-@@ -232,10 +238,10 @@
+@@ -235,10 +241,10 @@
          sy += w * y
          sxy += w * x * y
  
@@ -41,7 +41,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/model/pmon_model.py
      slope = 0
      if den > 0:
          magnitude = (256 * abs(num)) // den
-@@ -249,7 +255,7 @@
+@@ -252,7 +258,7 @@
          peak_pdl = min(4095, max(powered) >> 4)
  
      return dict(mean_dgd=mean_dgd, slope=slope, mean_pdl=mean_pdl,
@@ -51,9 +51,9 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/model/pmon_model.py
  
  def record(fields, frame_error, overrun, saturation, sequence):
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-22 20:04:14.699625845 +0000
-+++ b/model/test_model.py	2026-12-22 20:04:14.723243899 +0000
-@@ -444,3 +444,60 @@
+--- a/model/test_model.py	2026-12-25 10:08:29.352956371 +0000
++++ b/model/test_model.py	2026-12-25 10:08:29.389711887 +0000
+@@ -461,3 +461,60 @@
                              capture_output=True, text=True)
      print(result.stdout)
      assert result.returncode == 0
@@ -115,8 +115,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/model/test_model.py
 +    assert [k for k in range(BINS - 1) if bins[k]["weight"]] == [255]
 +    assert fields["no_result"] and fields["mean_dgd"] == 0 and fields["slope"] == 0
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/rtl/pmon_fit.sv b/rtl/pmon_fit.sv
---- a/rtl/pmon_fit.sv	2026-12-22 20:04:14.697905405 +0000
-+++ b/rtl/pmon_fit.sv	2026-12-22 20:04:14.723551789 +0000
+--- a/rtl/pmon_fit.sv	2026-12-25 10:08:29.351301099 +0000
++++ b/rtl/pmon_fit.sv	2026-12-25 10:08:29.389925733 +0000
 @@ -62,9 +62,18 @@
      end
    end
@@ -154,9 +154,9 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/rtl/pmon_fit.sv b/r
      end
    end
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/scripts/gen_cases.py b/scripts/gen_cases.py
---- a/scripts/gen_cases.py	2026-12-22 20:04:14.700102893 +0000
-+++ b/scripts/gen_cases.py	2026-12-22 20:04:14.723909629 +0000
-@@ -118,6 +118,90 @@
+--- a/scripts/gen_cases.py	2026-12-25 10:08:29.354439300 +0000
++++ b/scripts/gen_cases.py	2026-12-25 10:08:29.390114758 +0000
+@@ -135,6 +135,90 @@
      return whole([channels.quantize(matrices, 1900, source, 1.5)], 0)
  
  
@@ -247,7 +247,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/scripts/gen_cases.p
  CASES = {
      "basic": case_basic,
      "window4": case_window4,
-@@ -129,6 +213,10 @@
+@@ -148,6 +232,10 @@
      "abort_first": case_abort_first,
      "saturation": case_saturation,
      "workload": case_workload,
@@ -259,18 +259,18 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/scripts/gen_cases.p
  
  
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tb/pmon_tb.sv b/tb/pmon_tb.sv
---- a/tb/pmon_tb.sv	2026-12-22 20:04:14.710138887 +0000
-+++ b/tb/pmon_tb.sv	2026-12-22 20:04:14.897499490 +0000
-@@ -722,7 +722,7 @@
+--- a/tb/pmon_tb.sv	2026-12-25 10:08:29.365923421 +0000
++++ b/tb/pmon_tb.sv	2026-12-25 10:08:34.171141154 +0000
+@@ -761,7 +761,7 @@
  
    // Expect the reference model's record and CRC-32 of the result words for one faint frame,
    // held to the model by scripts/gen_bench_constants.py --check
--  localparam logic [63:0] FAINT_RECORD = 64'h00FF_F443_FEB4_003F;
-+  localparam logic [63:0] FAINT_RECORD = 64'h00FF_F443_0080_003C;
-   localparam logic [31:0] FAINT_CRC = 32'hDF03_0369;
+-  localparam logic [63:0] FAINT_RECORD = 64'h00FF_F443_FE3A_003D;
++  localparam logic [63:0] FAINT_RECORD = 64'h00FF_F443_0000_003B;
+   localparam logic [31:0] FAINT_CRC = 32'h702F_95D2;
  
    task automatic run_faint();
-@@ -1277,8 +1277,11 @@
+@@ -1464,8 +1464,11 @@
      spread_record = record_log[records_before % LOG_SIZE];
      for (int bin = 0; bin < 4; bin++)
        reg_read(REG_RESULTS + 12'(4 * bin), spread_words[bin]);
@@ -284,7 +284,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tb/pmon_tb.sv b/tb/
  
      records_before = record_count;
      idle(lead);
-@@ -1908,6 +1911,18 @@
+@@ -2095,6 +2098,18 @@
      run_case(0, 1'b1, 32'h0);
    endtask
  
@@ -303,7 +303,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tb/pmon_tb.sv b/tb/
    // Select the run
    initial begin
      real limit_us;
-@@ -1947,6 +1962,7 @@
+@@ -2134,6 +2149,7 @@
        "snapshot":   run_snapshot();
        "regmap":     run_regmap();
        "idle_gates": run_idle_gates();
@@ -312,8 +312,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tb/pmon_tb.sv b/tb/
      endcase
  
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-22 20:04:14.700634537 +0000
-+++ b/tests/cases/README.rst	2026-12-22 20:04:14.724636559 +0000
+--- a/tests/cases/README.rst	2026-12-25 10:08:29.355187535 +0000
++++ b/tests/cases/README.rst	2026-12-25 10:08:29.391271052 +0000
 @@ -93,3 +93,24 @@
       - 1
       - DGD rising across the band, PDL 3 dB, roll-off at both band edges,
@@ -340,8 +340,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tests/cases/README.
 +     - as ``notch_all``, but bins 255 and 256 share a shift, so pair 255
 +       alone keeps a weight and the record has no result
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tests/unit/fit/gen_fit_vectors.py b/tests/unit/fit/gen_fit_vectors.py
---- a/tests/unit/fit/gen_fit_vectors.py	2026-12-22 20:04:14.705290139 +0000
-+++ b/tests/unit/fit/gen_fit_vectors.py	2026-12-22 20:04:14.724851160 +0000
+--- a/tests/unit/fit/gen_fit_vectors.py	2026-12-25 10:08:29.360400735 +0000
++++ b/tests/unit/fit/gen_fit_vectors.py	2026-12-25 10:08:29.391500725 +0000
 @@ -16,6 +16,8 @@
  
  

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' b/rtl/pmon_regs.sv c/rtl/pmon_regs.sv
---- b/rtl/pmon_regs.sv	2026-12-22 20:04:14.714515871 +0000
-+++ c/rtl/pmon_regs.sv	2026-12-22 20:13:29.821806230 +0000
+--- b/rtl/pmon_regs.sv	2026-12-25 10:08:29.376525214 +0000
++++ c/rtl/pmon_regs.sv	2026-12-25 10:08:35.255626556 +0000
 @@ -78,11 +78,9 @@
      end
    end
@@ -54,8 +54,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' b/rtl/pmon_regs.sv c/
        12'h00c: read_value = {28'd0, int_enable};
        12'h010: read_value = {16'd0, 8'(SlotCycles), 8'(MULTIPLIER_COUNT)};
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' b/tb/pmon_tb.sv c/tb/pmon_tb.sv
---- b/tb/pmon_tb.sv	2026-12-22 20:04:14.897499490 +0000
-+++ c/tb/pmon_tb.sv	2026-12-22 20:13:30.004974912 +0000
+--- b/tb/pmon_tb.sv	2026-12-25 10:08:34.171141154 +0000
++++ c/tb/pmon_tb.sv	2026-12-25 10:08:35.256468021 +0000
 @@ -26,6 +26,7 @@
    localparam logic [31:0] STATUS_BUSY       = 32'h0000_0001;
    localparam logic [31:0] STATUS_BUFFER     = 32'h0000_0002;
@@ -64,7 +64,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' b/tb/pmon_tb.sv c/tb/
    localparam logic [31:0] INT_RECORD        = 32'h0000_0001;
    localparam logic [31:0] INT_FRAME_ERROR   = 32'h0000_0002;
    localparam logic [31:0] INT_OVERRUN       = 32'h0000_0004;
-@@ -1538,6 +1539,236 @@
+@@ -1725,6 +1726,236 @@
        report_error("saturation case record has no saturation flag");
    endtask
  
@@ -301,7 +301,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' b/tb/pmon_tb.sv c/tb/
    // Hold the results across several sweeps
    task automatic run_hold();
      logic [31:0] shown_words [0:BINS-1];
-@@ -1957,7 +2188,10 @@
+@@ -2144,7 +2375,10 @@
        "reset_apb":  run_reset_apb();
        "malformed":  run_malformed();
        "overrun":    run_overrun();

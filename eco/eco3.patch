@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/design.json d/design.json
---- c/design.json	2026-12-24 16:37:16.503145061 +0000
-+++ d/design.json	2026-12-24 20:08:52.049841784 +0000
+--- c/design.json	2026-12-25 10:08:35.251092316 +0000
++++ d/design.json	2026-12-25 10:08:36.370502053 +0000
 @@ -73,10 +73,10 @@
        "+test=overrun",
        "+test=saturation",
@@ -16,8 +16,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/design.json d/desig
    },
    "spec": "doc/plan.rst",
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/rtl/pmon_regs.sv d/rtl/pmon_regs.sv
---- c/rtl/pmon_regs.sv	2026-12-24 16:37:16.508635002 +0000
-+++ d/rtl/pmon_regs.sv	2026-12-24 16:48:54.469363937 +0000
+--- c/rtl/pmon_regs.sv	2026-12-25 10:08:35.255626556 +0000
++++ d/rtl/pmon_regs.sv	2026-12-25 10:08:36.371202798 +0000
 @@ -141,6 +141,9 @@
    logic [3:0] int_enable;
    logic [3:0] int_status_next;
@@ -87,8 +87,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/rtl/pmon_regs.sv d/
        12'h018: read_value = snap_record[31:0];
        12'h01c: read_value = snap_record[63:32];
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/pmon_tb.sv
---- c/tb/pmon_tb.sv	2026-12-24 16:37:16.509197996 +0000
-+++ d/tb/pmon_tb.sv	2026-12-24 20:17:33.799265363 +0000
+--- c/tb/pmon_tb.sv	2026-12-25 10:08:35.256468021 +0000
++++ d/tb/pmon_tb.sv	2026-12-25 10:08:36.371821227 +0000
 @@ -32,6 +32,7 @@
    localparam logic [31:0] INT_OVERRUN       = 32'h0000_0004;
    localparam logic [31:0] INT_DROPPED       = 32'h0000_0008;
@@ -97,7 +97,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
    localparam logic [31:0] CORE_SEEN         = 32'h0000_0001;
    localparam logic [31:0] CORE_IN_RESET     = 32'h0000_0002;
    localparam logic [31:0] CORE_IRQ_ENABLE   = 32'h0000_0100;
-@@ -1571,18 +1572,13 @@
+@@ -1758,18 +1759,13 @@
      reg_check(REG_STATUS, 32'h0, STATUS_SATURATION, label);
    endtask
  
@@ -122,7 +122,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
      do begin
        @(posedge pclk);
        edge_time = $realtime;
-@@ -1591,7 +1587,17 @@
+@@ -1778,7 +1774,17 @@
        @(negedge clk_core);
        anchor = cycle;
      end while (gap < 0.02 || gap > period_ns - 0.02 || (anchor + longint'(offset)) % 2 != 0);
@@ -140,7 +140,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
      fork
        apb_transfer(write, REG_STATUS, STATUS_SATURATION, value, error, waits);
        begin
-@@ -1769,6 +1775,311 @@
+@@ -1956,6 +1962,311 @@
      idle(1);
    endtask
  
@@ -452,7 +452,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
    // Hold the results across several sweeps
    task automatic run_hold();
      logic [31:0] shown_words [0:BINS-1];
-@@ -2021,7 +2332,7 @@
+@@ -2208,7 +2519,7 @@
      reg_check(REG_CTRL, 32'h0000_00A0, 32'hFFFF_FFFF, "CTRL fields");
      reg_write(REG_CTRL, 32'h0);
      reg_write(REG_INT_ENABLE, 32'hFFFF_FFFF);
@@ -461,7 +461,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
      reg_write(REG_INT_ENABLE, 32'h0000_0005);
      reg_check(REG_INT_ENABLE, 32'h0000_0005, 32'hFFFF_FFFF, "INT_ENABLE fields");
      reg_write(REG_INT_ENABLE, 32'h0);
-@@ -2168,6 +2479,7 @@
+@@ -2355,6 +2666,7 @@
        "cases":      limit_us = 3000.0;
        "saturation": limit_us = 6000.0;
        "snapshot":   limit_us = 1000.0;
@@ -469,7 +469,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
        "hold":       limit_us = 1000.0;
        "overrun":    limit_us = 2000.0;
        default:      limit_us = 600.0;
-@@ -2195,8 +2507,16 @@
+@@ -2382,8 +2694,16 @@
        "hold":       run_hold();
        "snapshot":   run_snapshot();
        "regmap":     run_regmap();

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/design.json d/design.json
---- c/design.json	2026-12-24 22:32:41.813723467 +0000
-+++ d/design.json	2026-12-24 22:32:46.093106833 +0000
+--- c/design.json	2026-12-25 10:08:44.526097869 +0000
++++ d/design.json	2026-12-25 10:08:44.549789794 +0000
 @@ -73,9 +73,9 @@
        "+test=overrun",
        "+test=saturation",
@@ -15,8 +15,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/design.json d/desig
    },
    "spec": "doc/plan.rst",
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/rtl/pmon_regs.sv d/rtl/pmon_regs.sv
---- c/rtl/pmon_regs.sv	2026-12-24 22:32:41.806079833 +0000
-+++ d/rtl/pmon_regs.sv	2026-12-24 22:32:41.828474982 +0000
+--- c/rtl/pmon_regs.sv	2026-12-25 10:08:44.529512180 +0000
++++ d/rtl/pmon_regs.sv	2026-12-25 10:08:44.550201226 +0000
 @@ -141,6 +141,9 @@
    logic [3:0] int_enable;
    logic [3:0] int_status_next;
@@ -86,8 +86,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/rtl/pmon_regs.sv d/
        12'h018: read_value = snap_record[31:0];
        12'h01c: read_value = snap_record[63:32];
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/pmon_tb.sv
---- c/tb/pmon_tb.sv	2026-12-24 22:32:41.806189449 +0000
-+++ d/tb/pmon_tb.sv	2026-12-24 22:32:46.094286913 +0000
+--- c/tb/pmon_tb.sv	2026-12-25 10:08:44.530111448 +0000
++++ d/tb/pmon_tb.sv	2026-12-25 10:08:44.550955875 +0000
 @@ -32,6 +32,7 @@
    localparam logic [31:0] INT_OVERRUN       = 32'h0000_0004;
    localparam logic [31:0] INT_DROPPED       = 32'h0000_0008;
@@ -96,7 +96,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
    localparam logic [31:0] CORE_SEEN         = 32'h0000_0001;
    localparam logic [31:0] CORE_IN_RESET     = 32'h0000_0002;
    localparam logic [31:0] CORE_IRQ_ENABLE   = 32'h0000_0100;
-@@ -1568,18 +1569,13 @@
+@@ -1755,18 +1756,13 @@
      reg_check(REG_STATUS, 32'h0, STATUS_SATURATION, label);
    endtask
  
@@ -121,7 +121,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
      do begin
        @(posedge pclk);
        edge_time = $realtime;
-@@ -1588,7 +1584,17 @@
+@@ -1775,7 +1771,17 @@
        @(negedge clk_core);
        anchor = cycle;
      end while (gap < 0.02 || gap > period_ns - 0.02 || (anchor + longint'(offset)) % 2 != 0);
@@ -139,7 +139,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
      fork
        apb_transfer(write, REG_STATUS, STATUS_SATURATION, value, error, waits);
        begin
-@@ -1766,6 +1772,311 @@
+@@ -1953,6 +1959,311 @@
      idle(1);
    endtask
  
@@ -451,7 +451,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
    // Hold the results across several sweeps
    task automatic run_hold();
      logic [31:0] shown_words [0:BINS-1];
-@@ -2018,7 +2329,7 @@
+@@ -2205,7 +2516,7 @@
      reg_check(REG_CTRL, 32'h0000_00A0, 32'hFFFF_FFFF, "CTRL fields");
      reg_write(REG_CTRL, 32'h0);
      reg_write(REG_INT_ENABLE, 32'hFFFF_FFFF);
@@ -460,7 +460,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
      reg_write(REG_INT_ENABLE, 32'h0000_0005);
      reg_check(REG_INT_ENABLE, 32'h0000_0005, 32'hFFFF_FFFF, "INT_ENABLE fields");
      reg_write(REG_INT_ENABLE, 32'h0);
-@@ -2153,6 +2464,7 @@
+@@ -2340,6 +2651,7 @@
        "cases":      limit_us = 3000.0;
        "saturation": limit_us = 6000.0;
        "snapshot":   limit_us = 1000.0;
@@ -468,7 +468,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/
        "hold":       limit_us = 1000.0;
        "overrun":    limit_us = 2000.0;
        default:      limit_us = 600.0;
-@@ -2180,7 +2492,15 @@
+@@ -2367,7 +2679,15 @@
        "hold":       run_hold();
        "snapshot":   run_snapshot();
        "regmap":     run_regmap();

@@ -18,6 +18,7 @@ ATAN = (262144, 154753, 81767, 41506, 20834, 10427, 5215, 2608, 1304, 652,
         326, 163, 81, 41, 20, 10, 5, 3)
 KINV = 39797
 KINV3 = 31012
+S_SHIFT_MAX = 31
 
 DB_SCALE = 49321
 PDL_INFINITE = 65535
@@ -84,21 +85,19 @@ def solver_slot(a_mant8, b_mant8):
     m22 = _csub(_cmul(b22, a11), _cmul(b21, a12))
     block = [*m11, *m12, *m21, *m22]
 
-    # renormalize M as one block
-    if all(value == 0 for value in block):
-        n11r = n11i = n12r = n12i = n21r = n21i = n22r = n22i = 0
-    else:
-        m = min(redundant_sign_bits(value, 34) for value in block)
-        n11r, n11i, n12r, n12i, n21r, n21i, n22r, n22i = (
-            wrap(value << m, 64) >> 18 for value in block)
-
-    # halve trace and difference
+    # renormalize M as one block for the trace
+    m = min(redundant_sign_bits(value, 34) for value in block) if any(block) else 34
+    n11r, n11i, _, _, _, _, n22r, n22i = (wrap(value << m, 64) >> 18 for value in block)
     t_re = (n11r + n22r) >> 1
     t_im = (n11i + n22i) >> 1
-    d_re = (n11r - n22r) >> 1
-    d_im = (n11i - n22i) >> 1
 
-    # form s^2 from the renormalized M
+    # renormalize the half difference and the off-diagonal terms on their own
+    group = [(m11[0] - m22[0]) >> 1, (m11[1] - m22[1]) >> 1, *m12, *m21]
+    m_s = min(redundant_sign_bits(value, 34) for value in group) if any(group) else 34
+    d_re, d_im, n12r, n12i, n21r, n21i = (wrap(value << m_s, 64) >> 18 for value in group)
+    s_shift = min(S_SHIFT_MAX, m_s - m)
+
+    # form s^2 at the scale of the group
     s2_re = d_re * d_re - d_im * d_im + n12r * n21r - n12i * n21i
     s2_im = d_re * d_im + d_im * d_re + n12r * n21i + n12i * n21r
 
@@ -108,7 +107,7 @@ def solver_slot(a_mant8, b_mant8):
     r_re = a11[0] * a12[0] + a11[1] * a12[1] + a21[0] * a22[0] + a21[1] * a22[1]
     r_im = a11[0] * a12[1] - a11[1] * a12[0] + a21[0] * a22[1] - a21[1] * a22[0]
 
-    return dict(t_re=t_re, t_im=t_im, s2_re=s2_re, s2_im=s2_im,
+    return dict(t_re=t_re, t_im=t_im, s2_re=s2_re, s2_im=s2_im, s_shift=s_shift,
                 p=p, q=q, r_re=r_re, r_im=r_im)
 
 
@@ -162,10 +161,14 @@ def log2_fixed(x):
 
 # DGD of a pair
 
-def pair_dgd(t_re, t_im, s2_re, s2_im):
+def pair_dgd(t_re, t_im, s2_re, s2_im, s_shift):
     r1, phi = vec(s2_re, s2_im)
     u = (isqrt(r1) * KINV3) >> 16
     s_re, s_im = rot(u, phi >> 1)
+
+    # bring s to the scale of t
+    s_re = wrap(s_re, 18) >> s_shift
+    s_im = wrap(s_im, 18) >> s_shift
 
     # form eigenvalues t + s and t - s
     l1_re = wrap(t_re + s_re, 18)
@@ -346,7 +349,7 @@ def solve_bins(sums, window_log2):
         slot = solver_slot(a, b)
         dgd = 0
         if k < BINS - 1:
-            dgd = pair_dgd(slot["t_re"], slot["t_im"], slot["s2_re"], slot["s2_im"])
+            dgd = pair_dgd(slot["t_re"], slot["t_im"], slot["s2_re"], slot["s2_im"], slot["s_shift"])
         pdl, power = bin_pdl(slot["p"], slot["q"], slot["r_re"], slot["r_im"])
         w = weight(slot["p"], slot["q"], shift_a, shift_b, window_log2)
         bins.append(dict(dgd=dgd, pdl=pdl, power=power, weight=w, shift=shift_a))

@@ -55,7 +55,7 @@ def slot_dgd(sums_a, sums_b):
     a, _ = model.normalize(sums_a)
     b, _ = model.normalize(sums_b)
     slot = model.solver_slot(a, b)
-    return model.pair_dgd(slot["t_re"], slot["t_im"], slot["s2_re"], slot["s2_im"])
+    return model.pair_dgd(slot["t_re"], slot["t_im"], slot["s2_re"], slot["s2_im"], slot["s_shift"])
 
 
 def weighted_mean(bins, ideal_dgd):
@@ -222,8 +222,8 @@ def test_independent_bins_pdl(seed):
 
 HIGH_PDL_MISS = pytest.mark.xfail(
     strict=True,
-    reason="listed miss: at 30 dB of PDL the block renormalization of M keeps too few bits "
-           "of its small elements, and 56 of 3,066 pairs miss the DGD tolerance")
+    reason="listed miss: at 30 dB of PDL 15 of 3,066 pairs miss the DGD tolerance, "
+           "the worst by 5.0 times")
 
 
 @pytest.mark.parametrize("pdl_db", [20.0, 25.0, pytest.param(30.0, marks=HIGH_PDL_MISS)])
@@ -240,6 +240,23 @@ def test_dgd_with_high_pdl(pdl_db):
         worst = max(worst, max(errors))
     print(f"{pdl_db:.0f} dB: {beyond} of {6 * (BINS - 1)} pairs beyond the DGD tolerance, "
           f"worst at {worst:.2f} of it")
+    assert beyond == 0
+
+
+@pytest.mark.parametrize("delta", [0.002, 0.005])
+@pytest.mark.parametrize("pdl_db", [0.0, 3.0, 15.0])
+def test_small_dgd_with_pdl(delta, pdl_db):
+    beyond = worst = 0
+    for seed in range(3):
+        source = Source(900 + seed)
+        sums = sums_of(random_channel(source, delta, pdl_db), FIT_WINDOW, source, noise=0.5)
+        bins = model.solve_bins(sums, FIT_WINDOW)
+        ideal_dgd, _ = channels.ideal_results(sums)
+        errors = [abs(b["dgd"] - y) / dgd_tolerance(y) for b, y in zip(bins, ideal_dgd)]
+        beyond += sum(error > 1.0 for error in errors)
+        worst = max(worst, max(errors))
+    print(f"{delta * 1e3:.0f} mrad, {pdl_db:.0f} dB: {beyond} of {3 * (BINS - 1)} pairs beyond "
+          f"the DGD tolerance, worst at {worst:.2f} of it")
     assert beyond == 0
 
 

@@ -217,6 +217,7 @@ module pmon #(
   logic        slot_last;
   logic [15:0] t_re;
   logic [15:0] t_im;
+  logic [4:0]  s_shift;
   logic [33:0] s2_re;
   logic [33:0] s2_im;
   logic [33:0] p;
@@ -245,6 +246,7 @@ module pmon #(
     .slot_last     (slot_last),
     .t_re          (t_re),
     .t_im          (t_im),
+    .s_shift       (s_shift),
     .s2_re         (s2_re),
     .s2_im         (s2_im),
     .p             (p),
@@ -277,6 +279,7 @@ module pmon #(
     .slot_last    (slot_last),
     .t_re         (t_re),
     .t_im         (t_im),
+    .s_shift      (s_shift),
     .s2_re        (s2_re),
     .s2_im        (s2_im),
     .p            (p),

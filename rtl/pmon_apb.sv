@@ -66,23 +66,29 @@ module pmon_apb (
   assign local_access = address == 12'h040;
   assign core_access = !local_access;
 
-  // Hold CORE_RESET. SEEN stays set for as long as the reset flag is seen,
-  // so that a clear during a core reset cannot hide it.
+  // Hold CORE_RESET. SEEN is set on the rise of the reset flag, so a write
+  // can clear it during a long core reset. The APB reset clears the previous
+  // flag, so a flag still up after it sets SEEN again.
   logic seen;
+  logic seen_next;
   logic irq_enable;
+  logic irq_enable_next;
   logic local_write;
+  logic reset_flag_previous;
 
   assign local_write = psel && penable && pready && pwrite && local_access;
+  assign seen_next = (seen && !(local_write && pwdata[0])) || (reset_flag && !reset_flag_previous);
+  assign irq_enable_next = local_write ? pwdata[8] : irq_enable;
 
   always_ff @(posedge pclk) begin
     if (rst) begin
       seen <= 1'b0;
       irq_enable <= 1'b0;
+      reset_flag_previous <= 1'b0;
     end else begin
-      seen <= (seen && !(local_write && pwdata[0])) || reset_flag;
-      if (local_write) begin
-        irq_enable <= pwdata[8];
-      end
+      seen <= seen_next;
+      irq_enable <= irq_enable_next;
+      reset_flag_previous <= reset_flag;
     end
   end
 
@@ -179,7 +185,7 @@ module pmon_apb (
     if (rst) begin
       irq <= 1'b0;
     end else begin
-      irq <= (interrupt && !reset_flag) || (seen && irq_enable);
+      irq <= (interrupt && !reset_flag) || (seen_next && irq_enable_next);
     end
   end
 

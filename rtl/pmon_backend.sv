@@ -12,6 +12,7 @@ module pmon_backend
   input  logic               slot_last,
   input  logic signed [15:0] t_re,
   input  logic signed [15:0] t_im,
+  input  logic [4:0]         s_shift,
   input  logic signed [33:0] s2_re,
   input  logic signed [33:0] s2_im,
   input  logic signed [33:0] p,
@@ -69,6 +70,7 @@ module pmon_backend
   // Capture a slot until its grid start
   logic signed [15:0] in_t_re;
   logic signed [15:0] in_t_im;
+  logic [4:0]         in_s_shift;
   logic signed [34:0] in_s2_re;
   logic signed [34:0] in_s2_im;
   logic               in_s2_turned;
@@ -89,6 +91,7 @@ module pmon_backend
     if (slot_valid) begin
       in_t_re <= t_re;
       in_t_im <= t_im;
+      in_s_shift <= s_shift;
       in_s2_re <= s2_re[33] ? -35'(s2_re) : 35'(s2_re);
       in_s2_im <= s2_re[33] ? -35'(s2_im) : 35'(s2_im);
       in_s2_turned <= s2_re[33];
@@ -179,16 +182,17 @@ module pmon_backend
 
   logic signed [15:0] held_t_re;
   logic signed [15:0] held_t_im;
+  logic [4:0]         held_s_shift;
 
   pmon_backend_hold #(
-    .WIDTH(32),
+    .WIDTH(37),
     .WRITE_CYCLE(0),
     .READ_CYCLE(EIGEN_CYCLE)
   ) u_hold_t (
     .clk(clk),
     .phase(phase),
-    .write_data({in_t_re, in_t_im}),
-    .read_data({held_t_re, held_t_im})
+    .write_data({in_t_re, in_t_im, in_s_shift}),
+    .read_data({held_t_re, held_t_im, held_s_shift})
   );
 
   logic signed [34:0] held_r_re;
@@ -424,6 +428,13 @@ module pmon_backend
     .read_data(held_pdl)
   );
 
+  // Bring s from the scale of its own group to that of t
+  logic signed [17:0] s_re;
+  logic signed [17:0] s_im;
+
+  assign s_re = signed'(result_x[17:0]) >>> held_s_shift;
+  assign s_im = signed'(result_y[17:0]) >>> held_s_shift;
+
   // Eigenvalues t + s and t - s, wrapped to 18 bits
   logic signed [17:0] l1_re_q;
   logic signed [17:0] l1_im_q;
@@ -431,10 +442,10 @@ module pmon_backend
   logic signed [17:0] l2_im_q;
 
   always_ff @(posedge clk) begin
-    l1_re_q <= 18'(held_t_re) + result_x[17:0];
-    l1_im_q <= 18'(held_t_im) + result_y[17:0];
-    l2_re_q <= 18'(held_t_re) - result_x[17:0];
-    l2_im_q <= 18'(held_t_im) - result_y[17:0];
+    l1_re_q <= 18'(held_t_re) + s_re;
+    l1_im_q <= 18'(held_t_im) + s_im;
+    l2_re_q <= 18'(held_t_re) - s_re;
+    l2_im_q <= 18'(held_t_im) - s_im;
   end
 
   // Form l1 conj(l2)

@@ -21,6 +21,7 @@ module pmon_solver
   output logic          slot_last,
   output logic [15:0]   t_re,
   output logic [15:0]   t_im,
+  output logic [4:0]    s_shift,
   output logic [33:0]   s2_re,
   output logic [33:0]   s2_im,
   output logic [33:0]   p,
@@ -69,6 +70,7 @@ module pmon_solver
   logic [15:0]          n12_im;
   logic [15:0]          n21_re;
   logic [15:0]          n21_im;
+  logic [4:0]           renorm_s_shift;
 
   // step the frames, one per slot and one for each later use of a slot
   assign frame_last = frame_cycle == 4'(SLOT_LENGTH - 1);
@@ -201,7 +203,8 @@ module pmon_solver
     .n12_re  (n12_re),
     .n12_im  (n12_im),
     .n21_re  (n21_re),
-    .n21_im  (n21_im)
+    .n21_im  (n21_im),
+    .s_shift (renorm_s_shift)
   );
 
   assign s2_re = terms[TERM_S2_RE];
@@ -227,6 +230,7 @@ module pmon_solver
         r_im <= terms[TERM_R_IM];
         t_re <= trace_re;
         t_im <= trace_im;
+        s_shift <= renorm_s_shift;
       end
     end
   end else begin : g_direct
@@ -236,6 +240,7 @@ module pmon_solver
     assign r_im = terms[TERM_R_IM];
     assign t_re = trace_re;
     assign t_im = trace_im;
+    assign s_shift = renorm_s_shift;
   end
 
   assign busy = frame_run || slot_valid;

@@ -59,6 +59,23 @@ def case_dgd_small():
     return whole([[reference if k % 2 == 0 else turned for k in range(BINS)]], 8)
 
 
+def small_dgd(seed, delta, pdl_db):
+    # Turn each bin by a random common phase, and scale the largest part to 1800
+    source = Source(seed)
+    common = [source.uniform(-math.pi, math.pi) for _ in range(BINS)]
+    matrices = random_channel(source, [delta] * (BINS - 1), pdl_db, common=common)
+    largest = max(max(abs(value.real), abs(value.imag)) for h in matrices for value in h)
+    return whole([channels.quantize(matrices, 1800 / largest)], 0)
+
+
+def case_small_dgd_pdl3():
+    return small_dgd(1015, 0.002, 3.0)
+
+
+def case_small_dgd_pdl15():
+    return small_dgd(1016, 0.005, 15.0)
+
+
 def case_bins01():
     source = Source(1004)
     matrices = random_channel(source, [0.30] + [0.04] * (BINS - 2), 4.0)
@@ -122,6 +139,8 @@ CASES = {
     "basic": case_basic,
     "window4": case_window4,
     "dgd_small": case_dgd_small,
+    "small_dgd_pdl3": case_small_dgd_pdl3,
+    "small_dgd_pdl15": case_small_dgd_pdl15,
     "bins01": case_bins01,
     "common_phase": case_common_phase,
     "dark": case_dark,
@@ -157,7 +176,7 @@ def write_case(folder, name, case):
     write_lines(folder / "bins.hex", [f"{w:08x}" for w in words])
     write_lines(folder / "record.hex", [f"{word:016x}"])
 
-    print(f"{name:13s} window 2^{window_log2:<2d} frames {len(frames)} record {word:016x}  "
+    print(f"{name:15s} window 2^{window_log2:<2d} frames {len(frames)} record {word:016x}  "
           f"mean DGD {fields['mean_dgd']} slope {fields['slope']} "
           f"PDL {fields['mean_pdl'] / 16:.2f}/{fields['peak_pdl'] / 16:.2f} dB"
           f"{'  no result' if fields['no_result'] else ''}"

@@ -429,6 +429,45 @@ module pmon_tb;
       report_error($sformatf("%s: irq is %b, expected %b", label, irq, expected));
   endtask
 
+  // Watch irq in every pclk cycle of an interval
+  logic  irq_watched = 1'b0;
+  logic  irq_watch_level = 1'b0;
+  string irq_watch_label = "";
+  int    irq_watch_cycles = 0;
+  int    irq_watch_misses = 0;
+
+  always @(negedge pclk) begin
+    if (irq_watched) begin
+      irq_watch_cycles++;
+      if (irq !== irq_watch_level) begin
+        irq_watch_misses++;
+        if (irq_watch_misses == 1)
+          report_error($sformatf("%s: irq is %b in pclk cycle %0d of the interval, expected %b", irq_watch_label, irq,
+                                 irq_watch_cycles, irq_watch_level));
+      end
+    end
+  end
+
+  // Start the watch with the pclk cycle that follows the next rising edge
+  task automatic start_irq_watch(input logic level, input string label);
+    @(posedge pclk);
+    #1;
+    irq_watch_level = level;
+    irq_watch_label = label;
+    irq_watch_cycles = 0;
+    irq_watch_misses = 0;
+    irq_watched = 1'b1;
+  endtask
+
+  task automatic end_irq_watch();
+    irq_watched = 1'b0;
+    if (irq_watch_misses != 0)
+      report_error($sformatf("%s: irq was not %b in %0d of %0d pclk cycles", irq_watch_label, irq_watch_level,
+                             irq_watch_misses, irq_watch_cycles));
+    else
+      $display("%s: irq stayed %b for %0d pclk cycles", irq_watch_label, irq_watch_level, irq_watch_cycles);
+  endtask
+
   task automatic power_up();
     outputs_armed = 1'b0;
     rst_core_n = 1'b0;
@@ -659,8 +698,8 @@ module pmon_tb;
   // Expect the reference model's record and CRC-32 of the 512 result words for a window of
   // 32 frames of steep_beat. scripts/gen_bench_constants.py --check holds them to the model.
   localparam int          STEEP_WINDOW_LOG2 = 5;
-  localparam logic [63:0] STEEP_RECORD = 64'h00FF_F488_014D_49B7;
-  localparam logic [31:0] STEEP_CRC = 32'hECEA_443B;
+  localparam logic [63:0] STEEP_RECORD = 64'h00FF_F488_00CD_4BBD;
+  localparam logic [31:0] STEEP_CRC = 32'h3A01_9634;
 
   task automatic run_steep();
     logic [31:0] word;
@@ -717,8 +756,8 @@ module pmon_tb;
 
   // Expect the reference model's record and CRC-32 of the result words for one faint frame,
   // held to the model by scripts/gen_bench_constants.py --check
-  localparam logic [63:0] FAINT_RECORD = 64'h00FF_F443_FEB4_003F;
-  localparam logic [31:0] FAINT_CRC = 32'hDF03_0369;
+  localparam logic [63:0] FAINT_RECORD = 64'h00FF_F443_FE3A_003D;
+  localparam logic [31:0] FAINT_CRC = 32'h702F_95D2;
 
   task automatic run_faint();
     logic [31:0] word;
@@ -782,9 +821,10 @@ module pmon_tb;
 
   // Run every case in sequence
   task automatic run_cases();
-    string names [0:7];
+    string names [0:9];
 
-    names = '{"basic", "window4", "dgd_small", "bins01", "common_phase", "dark", "zero_bin", "abort_first"};
+    names = '{"basic", "window4", "dgd_small", "small_dgd_pdl3", "small_dgd_pdl15", "bins01", "common_phase", "dark",
+              "zero_bin", "abort_first"};
     power_up();
     foreach (names[i]) begin
       load_case(names[i]);
@@ -841,6 +881,150 @@ module pmon_tb;
     snapshot(record, frames, frame_errors, records);
     if (record !== 64'h0 || frames !== 0 || frame_errors !== 0 || records !== 0)
       report_error($sformatf("%s: snapshot %h frames %0d errors %h records %0d", label, record, frames, frame_errors, records));
+  endtask
+
+  // Read CORE_RESET until IN_RESET drops, holding it to one value before and another after
+  task automatic expect_flag_drop(input logic [31:0] in_reset, input logic [31:0] after, input string label);
+    logic [31:0] value;
+    int          reads;
+    int          misses;
+
+    value = in_reset;
+    reads = 0;
+    misses = 0;
+    while ((value & CORE_IN_RESET) != 0) begin
+      if (reads == 100)
+        stop_run($sformatf("%s: IN_RESET still set after %0d reads", label, reads));
+      reg_read(REG_CORE_RESET, value);
+      reads++;
+      if ((value & CORE_IN_RESET) != 0 && value !== in_reset) begin
+        misses++;
+        if (misses == 1)
+          report_error($sformatf("%s: CORE_RESET reads %h with IN_RESET set, expected %h", label, value, in_reset));
+      end
+    end
+    if (value !== after)
+      report_error($sformatf("%s: CORE_RESET reads %h once IN_RESET dropped, expected %h", label, value, after));
+    $display("%s: IN_RESET dropped at read %0d, %0d reads differed", label, reads, misses);
+  endtask
+
+  // Clear SEEN from a core reset that has just begun: read CORE_RESET and irq 8 pclk cycles
+  // in, write a one to SEEN, and read again 4 pclk cycles after the write
+  task automatic clear_seen_in_reset(input string label);
+    repeat (8) @(posedge pclk);
+    if (irq !== 1'b1)
+      report_error($sformatf("%s: irq is %b 8 pclk cycles into the core reset", label, irq));
+    reg_check(REG_CORE_RESET, CORE_IRQ_ENABLE | CORE_IN_RESET | CORE_SEEN, 32'hFFFF_FFFF, {label, ": before the clear"});
+    reg_write(REG_CORE_RESET, CORE_IRQ_ENABLE | CORE_SEEN);
+
+    // The write returns in the pclk cycle after its access phase, in which irq must be low
+    if (irq !== 1'b0)
+      report_error($sformatf("%s: irq is %b in the pclk cycle after the clearing write", label, irq));
+    start_irq_watch(1'b0, {label, ": irq after SEEN was cleared"});
+    repeat (3) @(posedge pclk);
+    reg_check(REG_CORE_RESET, CORE_IRQ_ENABLE | CORE_IN_RESET, 32'hFFFF_FFFF, {label, ": 4 pclk cycles after the clear"});
+  endtask
+
+  // Start a core reset at bin 100 of a frame, with irq watched low up to that point
+  task automatic start_core_reset_mid_frame();
+    while (!(train_valid === 1'b1 && train_bin == 9'd100))
+      @(negedge clk_core);
+    end_irq_watch();
+    #0.3 rst_core_n = 1'b0;
+    $display("core reset asserted at cycle %0d", cycle);
+  endtask
+
+  task automatic release_core_reset(input int pclk_cycles);
+    repeat (pclk_cycles) @(posedge pclk);
+    @(posedge clk_core);
+    #0.1 rst_core_n = 1'b1;
+    $display("core reset released at cycle %0d", cycle);
+  endtask
+
+  // Clear SEEN in long core resets with frames arriving, and check when it is set again
+  task automatic check_seen_in_long_resets();
+    logic [31:0] value;
+    logic        merged_done;
+    int          reads;
+    int          misses;
+
+    reg_write(REG_CORE_RESET, CORE_IRQ_ENABLE | CORE_SEEN);
+    start_irq_watch(1'b0, "before the long core reset");
+    reg_write(REG_CTRL, window_ctrl(0));
+    stop_traffic = 1'b0;
+    fork
+      stream_frames(BINS);
+      begin
+        // Clear SEEN during a core reset of 60 pclk cycles, with ENABLE set
+        $display("SEEN cleared during a core reset of 60 pclk cycles");
+        start_core_reset_mid_frame();
+        fork
+          release_core_reset(60);
+          clear_seen_in_reset("long core reset");
+        join
+        expect_flag_drop(CORE_IRQ_ENABLE | CORE_IN_RESET, CORE_IRQ_ENABLE, "end of the long core reset");
+
+        // Begin a core reset as soon as IN_RESET has read 0, which must set SEEN again
+        $display("core reset right after IN_RESET read 0");
+        end_irq_watch();
+        #0.3 rst_core_n = 1'b0;
+        fork
+          release_core_reset(20);
+          begin
+            repeat (8) @(posedge pclk);
+            if (irq !== 1'b1)
+              report_error($sformatf("irq is %b 8 pclk cycles into a core reset after IN_RESET read 0", irq));
+            reg_check(REG_CORE_RESET, CORE_IRQ_ENABLE | CORE_IN_RESET | CORE_SEEN, 32'hFFFF_FFFF,
+                      "SEEN set by a core reset after IN_RESET read 0");
+          end
+        join
+        expect_flag_drop(CORE_IRQ_ENABLE | CORE_IN_RESET | CORE_SEEN, CORE_IRQ_ENABLE | CORE_SEEN,
+                         "end of the core reset after IN_RESET read 0");
+        expect_irq(1'b1, "SEEN interrupt after IN_RESET read 0");
+        reg_write(REG_CORE_RESET, CORE_IRQ_ENABLE | CORE_SEEN);
+        reg_check(REG_CORE_RESET, CORE_IRQ_ENABLE, 32'hFFFF_FFFF, "SEEN cleared after the reset");
+        start_irq_watch(1'b0, "before two merged core resets");
+
+        // Release a long core reset after clearing SEEN, and begin a second one a clk_core
+        // cycle later. The core's reset flag is still up then, so the two form one reset. A
+        // second reset that begins later may find the flag down and count as one of its own.
+        $display("second core reset one clk_core cycle after a long one");
+        reg_write(REG_CTRL, window_ctrl(0));
+        start_core_reset_mid_frame();
+        merged_done = 1'b0;
+        fork
+          begin
+            release_core_reset(40);
+            @(posedge clk_core);
+            #0.3 rst_core_n = 1'b0;
+            $display("second core reset asserted at cycle %0d", cycle);
+            release_core_reset(40);
+            merged_done = 1'b1;
+          end
+          begin
+            clear_seen_in_reset("first of two merged core resets");
+            reads = 0;
+            misses = 0;
+            while (!merged_done) begin
+              reg_read(REG_CORE_RESET, value);
+              reads++;
+              if (value !== (CORE_IRQ_ENABLE | CORE_IN_RESET)) begin
+                misses++;
+                if (misses == 1)
+                  report_error($sformatf("CORE_RESET reads %h across two merged core resets, expected %h", value,
+                                         CORE_IRQ_ENABLE | CORE_IN_RESET));
+              end
+            end
+            $display("%0d reads of CORE_RESET across two merged core resets, %0d differed", reads, misses);
+          end
+        join
+        expect_flag_drop(CORE_IRQ_ENABLE | CORE_IN_RESET, CORE_IRQ_ENABLE, "end of two merged core resets");
+        repeat (20) @(posedge pclk);
+        end_irq_watch();
+        reg_check(REG_CORE_RESET, CORE_IRQ_ENABLE, 32'hFFFF_FFFF, "SEEN after two merged core resets");
+        stop_traffic = 1'b1;
+      end
+    join
   endtask
 
   task automatic run_reset_core();
@@ -1061,6 +1245,9 @@ module pmon_tb;
     wait_core_ready();
     reg_check(REG_CORE_RESET, CORE_SEEN, CORE_SEEN | CORE_IN_RESET, "SEEN after a 2 ns reset under a read");
     clear_seen();
+
+    // Clear SEEN while the core is held in reset
+    check_seen_in_long_resets();
   endtask
 
   // Reset the APB side while records keep coming

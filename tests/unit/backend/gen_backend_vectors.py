@@ -26,7 +26,7 @@ HALF_TURN = 1 << 20
 
 WORD_BITS = 320
 FIELDS = (
-    ("gap", 8, False), ("t_re", 16, True), ("t_im", 16, True),
+    ("s_shift", 5, False), ("gap", 8, False), ("t_re", 16, True), ("t_im", 16, True),
     ("s2_re", 34, True), ("s2_im", 34, True), ("p", 34, True), ("q", 34, True),
     ("r_re", 34, True), ("r_im", 34, True), ("a_shift", 5, False), ("b_shift", 5, False),
     ("dgd", 16, False), ("pdl", 16, False), ("power", 1, False), ("trace", 16, False),
@@ -72,17 +72,19 @@ def log2_fixed(x):
     return (e << 16) + LOG[j] + (((LOG[j + 1] - LOG[j]) * g) >> 10)
 
 
-def pair_product(t_re, t_im, s2_re, s2_im):
+def pair_product(t_re, t_im, s2_re, s2_im, s_shift):
     r1, phi = vec(s2_re, s2_im)
     u = (math.isqrt(r1) * KINV3) >> 16
     s_re, s_im = rot(u, phi >> 1)
+    s_re = wrap(s_re, 18) >> s_shift
+    s_im = wrap(s_im, 18) >> s_shift
     l1 = (wrap(t_re + s_re, 18), wrap(t_im + s_im, 18))
     l2 = (wrap(t_re - s_re, 18), wrap(t_im - s_im, 18))
     return l1[0] * l2[0] + l1[1] * l2[1], l1[1] * l2[0] - l1[0] * l2[1]
 
 
-def pair_dgd(t_re, t_im, s2_re, s2_im):
-    _, theta = vec(*pair_product(t_re, t_im, s2_re, s2_im))
+def pair_dgd(t_re, t_im, s2_re, s2_im, s_shift):
+    _, theta = vec(*pair_product(t_re, t_im, s2_re, s2_im, s_shift))
     return (abs(theta) + 16) >> 5
 
 
@@ -126,6 +128,7 @@ def slot(fields, gap=5, a_shift=4, b_shift=4):
     entry = dict(fields)
     entry.setdefault("a_shift", a_shift)
     entry.setdefault("b_shift", b_shift)
+    entry.setdefault("s_shift", 0)
     entry["gap"] = gap
     return entry
 
@@ -206,13 +209,16 @@ def build(seed):
         if rng.random() < 0.3:
             for name in ("s2_re", "s2_im", "r_re", "r_im"):
                 fields[name] >>= rng.randrange(34)
+        if rng.random() < 0.5:
+            fields["s_shift"] = rng.randrange(32)
         slots.append(slot(fields, gap=rng.choice((5, 5, 6, 7, 11)),
                           a_shift=rng.randrange(25), b_shift=rng.randrange(25)))
     return slots
 
 
 def expected(index, entry):
-    dgd = 0 if index == 511 else pair_dgd(entry["t_re"], entry["t_im"], entry["s2_re"], entry["s2_im"])
+    dgd = 0 if index == 511 else pair_dgd(entry["t_re"], entry["t_im"], entry["s2_re"], entry["s2_im"],
+                                                   entry["s_shift"])
     pdl, power = bin_pdl(entry["p"], entry["q"], entry["r_re"], entry["r_im"])
     trace = (entry["p"] + entry["q"]) >> 18
     return dgd, pdl, power, trace
@@ -221,7 +227,7 @@ def expected(index, entry):
 def cross_check(index, entry, values):
     """Compare with the reference model."""
     dgd = 0 if index == 511 else model.pair_dgd(entry["t_re"], entry["t_im"],
-                                                  entry["s2_re"], entry["s2_im"])
+                                                  entry["s2_re"], entry["s2_im"], entry["s_shift"])
     pdl, power = model.bin_pdl(entry["p"], entry["q"], entry["r_re"], entry["r_im"])
     if (dgd, pdl, int(power)) != values[:3]:
         return [f"slot {index}: generator {values[:3]} model {(dgd, pdl, int(power))}"]
@@ -237,7 +243,8 @@ def pack(entry):
 
 def cases(entry, values):
     """Special cases that the vectors must reach."""
-    p_re, p_im = pair_product(entry["t_re"], entry["t_im"], entry["s2_re"], entry["s2_im"])
+    p_re, p_im = pair_product(entry["t_re"], entry["t_im"], entry["s2_re"], entry["s2_im"],
+                              entry["s_shift"])
     found = {
         "P = 0": p_re == 0 and p_im == 0,
         "P turned": p_re < 0,
@@ -248,6 +255,8 @@ def cases(entry, values):
         "hd turned": entry["p"] < entry["q"],
         "h = 0": values[2] == 0,
         "mu2 = 0": values[1] == 65535,
+        "s shifted": 0 < entry["s_shift"] < 18,
+        "s shifted to its sign": entry["s_shift"] >= 18,
     }
     return [name for name, hit in found.items() if hit]
 

@@ -16,6 +16,7 @@ module tb_pmon_backend;
   logic               slot_last = 1'b0;
   logic signed [15:0] t_re = '0;
   logic signed [15:0] t_im = '0;
+  logic        [4:0]  s_shift = '0;
   logic signed [33:0] s2_re = '0;
   logic signed [33:0] s2_im = '0;
   logic signed [33:0] p = '0;
@@ -45,6 +46,7 @@ module tb_pmon_backend;
     .slot_last(slot_last),
     .t_re(t_re),
     .t_im(t_im),
+    .s_shift(s_shift),
     .s2_re(s2_re),
     .s2_im(s2_im),
     .p(p),
@@ -67,7 +69,8 @@ module tb_pmon_backend;
 
   // Vector fields, most significant first
   typedef struct packed {
-    logic [16:0] unused;
+    logic [11:0] unused;
+    logic [4:0]  s_shift;
     logic [7:0]  gap;
     logic [15:0] t_re;
     logic [15:0] t_im;
@@ -216,6 +219,7 @@ module tb_pmon_backend;
     slot_last = (i % 512) == 511;
     t_re = vectors[i].t_re;
     t_im = vectors[i].t_im;
+    s_shift = vectors[i].s_shift;
     s2_re = vectors[i].s2_re;
     s2_im = vectors[i].s2_im;
     p = vectors[i].p;

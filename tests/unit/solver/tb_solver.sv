@@ -25,6 +25,7 @@ module tb_solver;
   logic          slot_last;
   logic [15:0]   t_re;
   logic [15:0]   t_im;
+  logic [4:0]    s_shift;
   logic [33:0]   s2_re;
   logic [33:0]   s2_im;
   logic [33:0]   p;
@@ -36,7 +37,7 @@ module tb_solver;
   logic          busy;
 
   logic [287:0]  stimulus [MAX_SLOTS];
-  logic [239:0]  expected [MAX_SLOTS];
+  logic [243:0]  expected [MAX_SLOTS];
   int            slot_count;
   int            sent;
   int            received;
@@ -67,6 +68,7 @@ module tb_solver;
     .slot_last     (slot_last),
     .t_re          (t_re),
     .t_im          (t_im),
+    .s_shift       (s_shift),
     .s2_re         (s2_re),
     .s2_im         (s2_im),
     .p             (p),
@@ -179,7 +181,7 @@ module tb_solver;
     idle_cycle();
   end
 
-  function automatic logic signed [33:0] field34(logic [239:0] word, int position);
+  function automatic logic signed [33:0] field34(logic [243:0] word, int position);
     return word[position +: 34];
   endfunction
 
@@ -197,7 +199,7 @@ module tb_solver;
       discarded += accepted - received;
       received = accepted;
     end else if (slot_valid) begin
-      logic [239:0] want;
+      logic [243:0] want;
       logic [31:0]  control;
       bit           good;
       want = expected[received];
@@ -234,6 +236,10 @@ module tb_solver;
       if (r_re !== field34(want, 168) || r_im !== field34(want, 202)) begin
         $display("ERROR: slot %0d r %0d %0d, want %0d %0d", received, $signed(r_re), $signed(r_im),
                  field34(want, 168), field34(want, 202));
+        good = 1'b0;
+      end
+      if (s_shift !== want[240:236]) begin
+        $display("ERROR: slot %0d s_shift %0d, want %0d", received, s_shift, want[240:236]);
         good = 1'b0;
       end
       if (good) begin
