@@ -210,8 +210,10 @@ happen after its first beat:
 
 A first beat with ``train_bin`` other than 0 or with ``train_eof`` high is
 malformed at once. Beats with ``train_valid`` high outside a frame are
-ignored. The beat that shows the fault is not taken into the sums. The beats
-of a malformed frame that came before the fault stay in the sums, except
+ignored. A frame that is not taken (``ENABLE`` clear, or discarded for want
+of a free set) is not checked and raises no ``FRAME_ERROR``. The beat that
+shows the fault is not taken into the sums. The beats of a malformed frame
+that came before the fault stay in the sums, except
 that a frame cut off by a new ``train_sof`` also loses the beat in the cycle
 just before that ``train_sof``, because the ingress may hold it for one cycle
 to align the next frame. The frame still counts as one frame of its window,
@@ -229,7 +231,8 @@ in the solver, even where an older window left data in the bank, so an
 aborted first frame never mixes in old sums.
 
 Frames are taken only while ``CTRL.ENABLE`` is set. Setting ``ENABLE``
-makes the next first beat start frame 0 of a new window. ``WINDOW_LOG2`` is
+makes the next first beat start frame 0 of a new window. A write of
+``ENABLE`` = 1 while it is set changes nothing. ``WINDOW_LOG2`` is
 sampled at the first beat of each window. Clearing ``ENABLE`` discards the
 window in progress at once, with no record and no error. A frame in progress
 is cut off without error. A window that was already complete, whether it is
@@ -239,7 +242,8 @@ record.
 The accumulator and the solver each own one of two bank sets. When a window
 is complete and its last writes have drained, its set is handed to the
 solver as soon as the solver is free, and the accumulator takes the other
-set. A frame whose first beat arrives while the accumulator has no free set
+set. The solver is free again from the cycle before the one in which
+``sum_valid`` carries the window's record. A frame whose first beat arrives while the accumulator has no free set
 is discarded whole and counted, the ``OVERRUN`` interrupt is raised, and the
 record of the next window to complete carries the overrun flag.
 
@@ -247,11 +251,13 @@ Summary record
 --------------
 
 ``sum_valid`` is high for one cycle with the record on ``sum_data``.
-``sum_data`` holds its value until the next record. When the solver is free
+``sum_data`` holds its value until the next record, and a core reset clears it
+to zero. When the solver is free
 at the end of a window, the block takes at least 512 x ``SLOT_CYCLES`` and at
 most 512 x ``SLOT_CYCLES`` + 200 cycles of ``clk_core`` from the last beat of
 the window to ``sum_valid``. A window that waits for the solver adds the
-wait.
+wait. For a window whose last frame is malformed, the count starts at the
+cycle that shows the fault.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +316,8 @@ where the bin has no power). The APB window at 0x800 shows the buffer that
 was completed last. While ``CTRL.RESULT_HOLD`` is set the buffers do not
 swap: the window keeps the held results, the solver writes the other buffer
 again with each sweep, and ``RESULTS_DROPPED`` is raised for each sweep whose
-results are not shown.
+results are not shown. Clearing ``RESULT_HOLD`` takes effect at the next
+sweep's end, and until then the window keeps the held results.
 
 Registers
 ---------
@@ -319,7 +326,9 @@ APB3 with 32-bit data and a 12-bit byte address. Registers marked core live
 in the ``clk_core`` domain and are reached over a handshake, so an access
 takes several ``pclk`` cycles with ``pready`` low. Registers marked APB live
 in the ``pclk`` domain and complete in the access phase with ``pready``
-high. Unmapped addresses read as zero and ignore writes, without error.
+high, except that an access that starts in the first two ``pclk`` cycles
+after ``presetn`` rises waits up to two cycles until the APB side has left
+reset. Unmapped addresses read as zero and ignore writes, without error.
 Reserved bits read as zero.
 
 .. list-table::
@@ -339,10 +348,11 @@ Reserved bits read as zero.
      - ``STATUS``
      - core
      - RO, bit 3 RW1C in ``pmon_eco2`` and ``pmon_eco3``
-     - bit 0 ``BUSY`` (a sweep is running), bit 1 ``RESULT_BUFFER`` (buffer
-       shown in the window), bit 2 ``ACCUMULATING`` (a window is in
-       progress), bit 3 ``SATURATION`` in ``pmon_eco2`` and ``pmon_eco3``
-       (see below), reserved in ``pmon`` and ``pmon_eco1``; reset 0
+     - bit 0 ``BUSY`` (the solver holds a window, from its hand-over to its
+       record), bit 1 ``RESULT_BUFFER`` (buffer shown in the window), bit 2
+       ``ACCUMULATING`` (a window is in progress), bit 3 ``SATURATION`` in
+       ``pmon_eco2`` and ``pmon_eco3`` (see below), reserved in ``pmon`` and
+       ``pmon_eco1``; reset 0
    * - 0x008
      - ``INT_STATUS``
      - core
@@ -381,7 +391,9 @@ Reserved bits read as zero.
      - ``SNAP_FRAMES``
      - core
      - RO
-     - captured count of frames taken into windows
+     - captured count of frames taken into windows, counted at each frame's
+       first beat, malformed frames and frames of windows later discarded
+       included
    * - 0x024
      - ``SNAP_ERRORS``
      - core
@@ -397,8 +409,10 @@ Reserved bits read as zero.
      - ``CORE_RESET``
      - APB
      - mixed
-     - bit 0 ``SEEN`` (RW1C, set on each core reset), bit 1 ``IN_RESET``
-       (RO), bit 8 ``IRQ_ENABLE`` (RW); reset 0
+     - bit 0 ``SEEN`` (RW1C, set once on each core reset, and again after
+       an APB reset while the core's reset flag is up; a write of one clears
+       it, also while ``IN_RESET`` is set), bit 1 ``IN_RESET`` (RO), bit 8
+       ``IRQ_ENABLE`` (RW); reset 0
    * - 0x800 to 0xFFC
      - ``RESULTS``
      - core
@@ -407,7 +421,9 @@ Reserved bits read as zero.
 
 The counters behind the snapshot start at zero at core reset. The frame and
 record counters wrap at 2^32, and the two error counters saturate. The
-record captured is the last one issued, or zero before the first.
+record captured is the last one issued, or zero before the first. An event
+reaches its ``INT_STATUS`` bit, ``STATUS.SATURATION`` and its counter within
+nine ``clk_core`` cycles.
 
 ``irq`` is high while either of these holds:
 
@@ -417,7 +433,10 @@ record captured is the last one issued, or zero before the first.
 In ``pmon_eco3``, ``INT_STATUS`` bit 4 reads the saturation flag, so the
 first condition covers the flag too. ``irq`` follows a change of core
 registers, the saturation flag included, after two to four ``pclk`` cycles,
-since it crosses a synchronizer.
+since it crosses a synchronizer. The second condition takes effect in the
+cycle in which ``CORE_RESET`` changes, so ``irq`` is low from the ``pclk``
+cycle after a write that clears ``SEEN``. ``irq`` is low while the APB side
+is in reset.
 
 Saturation flag
 ---------------
@@ -495,11 +514,21 @@ return to zero, and
 the results buffers keep their contents but are undefined to read. The core
 side raises a reset flag that stays set until the APB side has acknowledged
 it, so even a reset too short for ``pclk`` to sample sets
-``CORE_RESET.SEEN``. While the flag is set (``CORE_RESET.IN_RESET`` reads
+``CORE_RESET.SEEN``. ``SEEN`` is set once, when the APB side sees the flag
+rise. A core reset that begins before the core side has dropped the
+previous reset's flag is merged with it: ``IN_RESET`` stays 1 and ``SEEN``
+is not set again, so a ``SEEN`` cleared during the first reset stays clear.
+The core side drops the flag once the APB side's acknowledge reaches it
+after the reset, which takes more than two ``clk_core`` cycles. A core
+reset that begins within two ``clk_core`` cycles of the end of the previous
+one is therefore always merged, and one that begins after ``IN_RESET`` has
+read 0 always sets ``SEEN`` again. While the flag is set (``CORE_RESET.IN_RESET`` reads
 1), every access to an address other than ``CORE_RESET`` completes at once
 with ``pslverr`` high and no effect, reads returning zero, and the core's
 share of ``irq`` is held low. An access already waiting on the handshake
-when the flag rises completes in the same way. ``CORE_RESET``
+when the flag rises completes in the same way.
+``CORE_RESET.IN_RESET`` reads 0 at most five ``pclk`` cycles after
+``rst_core_n`` rises. ``CORE_RESET``
 itself stays usable. The training input accepts no beat while the core is in
 reset, and the first beat after the reset is judged like any other: a first
 beat with ``train_sof`` starts a frame (which is ignored until ``ENABLE`` is
@@ -538,8 +567,9 @@ Where requests meet
      - the snapshot takes the values from before that cycle; the new record
        appears in the next snapshot
    * - ``RESULT_HOLD`` set or cleared, and the end of a sweep
-     - the value written by the access completed before the sweep's last
-       result decides; a write in the same cycle takes effect for the next
+     - the value that ``CTRL`` holds in the core in the cycle before the
+       sweep's last result is written to the buffer decides; a write that
+       changes ``CTRL`` at the end of that cycle takes effect for the next
        sweep
    * - ``RESULTS`` read, and the buffers swapping
      - the read returns the buffer shown before the swap

@@ -74,8 +74,10 @@ would make a bank read and write in the same cycle.
 One case escapes the alignment. When ``train_sof`` aborts a frame that is
 being delayed, and the new first beat arrives on the aligned parity, the
 held last beat of the aborted frame and the new bin 0 need the same cycle.
-The ingress drops the held beat in that case. Delaying the new frame by two
-cycles instead would let the delay grow without bound under repeated aborts.
+The ingress drops the beat just before every ``train_sof`` that cuts a frame,
+delayed or not, so a cut frame loses the same beats either way. Delaying the
+new frame by two cycles instead would let the delay grow without bound under
+repeated aborts.
 
 Each set keeps a fill count, one more than the highest bin written in the
 current window. A beat for a bin at or above the fill count is written
@@ -432,7 +434,8 @@ acknowledged it. A reset shorter than a ``pclk`` period therefore still sets
 ``CORE_RESET.SEEN``, and core accesses are refused until the flag drops. The
 acknowledge must belong to the current reset. A stale acknowledge left from
 an earlier reset must not clear the flag, or a second short reset during the
-handshake would go unseen.
+handshake would go unseen. Such a second reset keeps the flag up and is
+merged with the first (*Manitou-PMON interface*, section "Resets").
 
 Scan
 ----
