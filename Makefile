@@ -282,8 +282,8 @@ signoff: final eco eco-metal views-pmon views-pmon_eco2 views-pmon_eco3 check-vi
 	@SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_levels.sh $(SIGNOFF_LEVELS)
 
 # The released levels rebuild bit for bit: their final layouts and netlists
-# must equal the digests of release 1.4's build (scripts/release_digests.py)
-RELEASE_DIGESTS := release/1.4.digests
+# must equal the digests of release 1.6's build (scripts/release_digests.py)
+RELEASE_DIGESTS := release/1.6.digests
 .PHONY: release-digests release-digests-fails
 release-digests: final eco eco-metal
 	@python3 scripts/release_digests.py --check --record $(RELEASE_DIGESTS)

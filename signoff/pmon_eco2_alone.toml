@@ -11,7 +11,7 @@ synth = "build/eco/pmon_eco2_alone/reference.v"
 def = "build/eco/pmon_eco2_alone/final.def"
 gds = "build/eco/pmon_eco2_alone/final.gds"
 
-# At most 1% of the base's 71,469 logic instances change, fill and taps not counted
+# At most 1% of the base's 71,402 logic instances change, fill and taps not counted
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"

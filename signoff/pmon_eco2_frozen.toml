@@ -5,55 +5,59 @@
 start = "build/pnr/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "_082602_",
-  "_087502_",
-  "_087656_",
-  "_087657_",
-  "_087658_",
-  "_087659_",
-  "_087660_",
-  "_087661_",
-  "_087662_",
-  "_087663_",
-  "_087664_",
-  "_087665_",
-  "_087666_",
-  "_087667_",
-  "_087668_",
-  "_099291_",
-  "_099292_",
-  "_099293_",
-  "_100736_",
-  "_100737_",
-  "_100738_",
-  "_101359_",
-  "_101361_",
-  "_109218_",
-  "_109219_",
-  "_109279_",
-  "_109280_",
-  "_114161_",
-  "_114170_",
-  "_114171_",
-  "_114172_",
-  "_114173_",
-  "_114316_",
-  "_114317_",
-  "_114318_",
-  "_114319_",
-  "_114320_",
-  "_114321_",
-  "_114322_",
-  "_114323_",
-  "_114324_",
-  "_114325_",
-  "_114326_",
-  "_114327_",
-  "_114328_",
-  "_114510_",
-  "_114511_",
-  "_114512_",
+  "_084586_",
+  "_084587_",
+  "_084588_",
+  "_084589_",
+  "_084590_",
+  "_084591_",
+  "_084592_",
+  "_084593_",
+  "_084594_",
+  "_084595_",
+  "_084602_",
+  "_086932_",
+  "_086954_",
+  "_086955_",
+  "_096860_",
+  "_099885_",
+  "_099886_",
+  "_099887_",
+  "_100167_",
+  "_100416_",
+  "_100438_",
+  "_105432_",
+  "_105437_",
+  "_105442_",
+  "_105444_",
+  "_105446_",
+  "_105448_",
+  "_105449_",
+  "_105450_",
+  "_105451_",
+  "_105452_",
+  "_105453_",
+  "_105454_",
+  "_105455_",
+  "_105456_",
+  "_105457_",
+  "_105458_",
+  "_105459_",
+  "_105460_",
+  "_105461_",
+  "_105462_",
+  "_105463_",
+  "_108415_",
+  "_108416_",
+  "_109091_",
+  "_109092_",
+  "hold6757",
+  "hold7415",
+  "hold7837",
+  "hold7865",
+  "hold7898",
+  "hold7899",
   "u_regs.events[5]$_SDFF_PP0_",
   "u_regs.status_saturation$_SDFFE_PP0P_",
 ]
-reason = "the 48 removed cells are the dead gates and buffers of the replaced fan-in cones, swept after the new cones took over their registers' data pins; the 2 added flops are the ECO's new registers, placed on existing clock leaves, which the clock tree item counts as added sinks"
+reason = "the 52 removed cells are the dead gates and buffers of the replaced fan-in cones, swept after the new cones took over their registers' data pins; the 2 added flops are the ECO's new registers, placed on existing clock leaves, which the clock tree item counts as added sinks"
