@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tb/pmon_tb.sv b/tb/pmon_tb.sv
---- a/tb/pmon_tb.sv	2026-12-25 10:08:29.336952012 +0000
-+++ b/tb/pmon_tb.sv	2026-12-25 10:08:29.365923421 +0000
+--- a/tb/pmon_tb.sv	2026-12-25 10:56:49.071871110 +0000
++++ b/tb/pmon_tb.sv	2026-12-25 10:56:49.109140176 +0000
 @@ -231,10 +231,15 @@
    int          case_frames = 1;
    logic [63:0] case_record = '0;

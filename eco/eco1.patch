@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/design.json b/design.json
---- a/design.json	2026-12-25 10:08:29.361563423 +0000
-+++ b/design.json	2026-12-25 10:08:29.389064281 +0000
+--- a/design.json	2026-12-25 10:56:49.105184638 +0000
++++ b/design.json	2026-12-25 10:56:53.002110786 +0000
 @@ -75,7 +75,8 @@
        "+test=hold",
        "+test=snapshot",
@@ -12,8 +12,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/design.json b/desig
    },
    "spec": "doc/plan.rst",
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/model/pmon_model.py b/model/pmon_model.py
---- a/model/pmon_model.py	2026-12-25 10:08:29.352894007 +0000
-+++ b/model/pmon_model.py	2026-12-25 10:08:29.389468708 +0000
+--- a/model/pmon_model.py	2026-12-25 10:56:49.096118811 +0000
++++ b/model/pmon_model.py	2026-12-25 10:56:53.002439166 +0000
 @@ -205,7 +205,13 @@
  
  # Weight
@@ -51,8 +51,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/model/pmon_model.py
  
  def record(fields, frame_error, overrun, saturation, sequence):
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-25 10:08:29.352956371 +0000
-+++ b/model/test_model.py	2026-12-25 10:08:29.389711887 +0000
+--- a/model/test_model.py	2026-12-25 10:56:49.096163802 +0000
++++ b/model/test_model.py	2026-12-25 10:56:53.002665919 +0000
 @@ -461,3 +461,60 @@
                              capture_output=True, text=True)
      print(result.stdout)
@@ -115,8 +115,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/model/test_model.py
 +    assert [k for k in range(BINS - 1) if bins[k]["weight"]] == [255]
 +    assert fields["no_result"] and fields["mean_dgd"] == 0 and fields["slope"] == 0
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/rtl/pmon_fit.sv b/rtl/pmon_fit.sv
---- a/rtl/pmon_fit.sv	2026-12-25 10:08:29.351301099 +0000
-+++ b/rtl/pmon_fit.sv	2026-12-25 10:08:29.389925733 +0000
+--- a/rtl/pmon_fit.sv	2026-12-25 10:56:49.094629604 +0000
++++ b/rtl/pmon_fit.sv	2026-12-25 10:56:53.002967560 +0000
 @@ -62,9 +62,18 @@
      end
    end
@@ -154,9 +154,9 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/rtl/pmon_fit.sv b/r
      end
    end
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/scripts/gen_cases.py b/scripts/gen_cases.py
---- a/scripts/gen_cases.py	2026-12-25 10:08:29.354439300 +0000
-+++ b/scripts/gen_cases.py	2026-12-25 10:08:29.390114758 +0000
-@@ -135,6 +135,90 @@
+--- a/scripts/gen_cases.py	2026-12-25 10:56:49.097205477 +0000
++++ b/scripts/gen_cases.py	2026-12-25 10:56:53.003190373 +0000
+@@ -167,6 +167,90 @@
      return whole([channels.quantize(matrices, 1900, source, 1.5)], 0)
  
  
@@ -247,7 +247,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/scripts/gen_cases.p
  CASES = {
      "basic": case_basic,
      "window4": case_window4,
-@@ -148,6 +232,10 @@
+@@ -182,6 +266,10 @@
      "abort_first": case_abort_first,
      "saturation": case_saturation,
      "workload": case_workload,
@@ -259,8 +259,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/scripts/gen_cases.p
  
  
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tb/pmon_tb.sv b/tb/pmon_tb.sv
---- a/tb/pmon_tb.sv	2026-12-25 10:08:29.365923421 +0000
-+++ b/tb/pmon_tb.sv	2026-12-25 10:08:34.171141154 +0000
+--- a/tb/pmon_tb.sv	2026-12-25 10:56:49.109140176 +0000
++++ b/tb/pmon_tb.sv	2026-12-25 10:56:53.003548024 +0000
 @@ -761,7 +761,7 @@
  
    // Expect the reference model's record and CRC-32 of the result words for one faint frame,
@@ -312,8 +312,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tb/pmon_tb.sv b/tb/
      endcase
  
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-25 10:08:29.355187535 +0000
-+++ b/tests/cases/README.rst	2026-12-25 10:08:29.391271052 +0000
+--- a/tests/cases/README.rst	2026-12-25 10:56:49.097768154 +0000
++++ b/tests/cases/README.rst	2026-12-25 10:56:53.003946950 +0000
 @@ -93,3 +93,24 @@
       - 1
       - DGD rising across the band, PDL 3 dB, roll-off at both band edges,
@@ -340,8 +340,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tests/cases/README.
 +     - as ``notch_all``, but bins 255 and 256 share a shift, so pair 255
 +       alone keeps a weight and the record has no result
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' a/tests/unit/fit/gen_fit_vectors.py b/tests/unit/fit/gen_fit_vectors.py
---- a/tests/unit/fit/gen_fit_vectors.py	2026-12-25 10:08:29.360400735 +0000
-+++ b/tests/unit/fit/gen_fit_vectors.py	2026-12-25 10:08:29.391500725 +0000
+--- a/tests/unit/fit/gen_fit_vectors.py	2026-12-25 10:56:49.103798348 +0000
++++ b/tests/unit/fit/gen_fit_vectors.py	2026-12-25 10:56:53.004118302 +0000
 @@ -16,6 +16,8 @@
  
  

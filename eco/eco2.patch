@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' b/rtl/pmon_regs.sv c/rtl/pmon_regs.sv
---- b/rtl/pmon_regs.sv	2026-12-25 10:08:29.376525214 +0000
-+++ c/rtl/pmon_regs.sv	2026-12-25 10:08:35.255626556 +0000
+--- b/rtl/pmon_regs.sv	2026-12-25 10:56:52.991446610 +0000
++++ c/rtl/pmon_regs.sv	2026-12-25 10:56:58.988767259 +0000
 @@ -78,11 +78,9 @@
      end
    end
@@ -54,8 +54,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' b/rtl/pmon_regs.sv c/
        12'h00c: read_value = {28'd0, int_enable};
        12'h010: read_value = {16'd0, 8'(SlotCycles), 8'(MULTIPLIER_COUNT)};
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' b/tb/pmon_tb.sv c/tb/pmon_tb.sv
---- b/tb/pmon_tb.sv	2026-12-25 10:08:34.171141154 +0000
-+++ c/tb/pmon_tb.sv	2026-12-25 10:08:35.256468021 +0000
+--- b/tb/pmon_tb.sv	2026-12-25 10:56:53.003548024 +0000
++++ c/tb/pmon_tb.sv	2026-12-25 10:56:58.989493399 +0000
 @@ -26,6 +26,7 @@
    localparam logic [31:0] STATUS_BUSY       = 32'h0000_0001;
    localparam logic [31:0] STATUS_BUFFER     = 32'h0000_0002;

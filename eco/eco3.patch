@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/design.json d/design.json
---- c/design.json	2026-12-25 10:08:35.251092316 +0000
-+++ d/design.json	2026-12-25 10:08:36.370502053 +0000
+--- c/design.json	2026-12-25 10:56:58.985968667 +0000
++++ d/design.json	2026-12-25 10:57:03.154631188 +0000
 @@ -73,10 +73,10 @@
        "+test=overrun",
        "+test=saturation",
@@ -16,8 +16,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/design.json d/desig
    },
    "spec": "doc/plan.rst",
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/rtl/pmon_regs.sv d/rtl/pmon_regs.sv
---- c/rtl/pmon_regs.sv	2026-12-25 10:08:35.255626556 +0000
-+++ d/rtl/pmon_regs.sv	2026-12-25 10:08:36.371202798 +0000
+--- c/rtl/pmon_regs.sv	2026-12-25 10:56:58.988767259 +0000
++++ d/rtl/pmon_regs.sv	2026-12-25 10:57:03.154967463 +0000
 @@ -141,6 +141,9 @@
    logic [3:0] int_enable;
    logic [3:0] int_status_next;
@@ -87,8 +87,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/rtl/pmon_regs.sv d/
        12'h018: read_value = snap_record[31:0];
        12'h01c: read_value = snap_record[63:32];
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/pmon_tb.sv
---- c/tb/pmon_tb.sv	2026-12-25 10:08:35.256468021 +0000
-+++ d/tb/pmon_tb.sv	2026-12-25 10:08:36.371821227 +0000
+--- c/tb/pmon_tb.sv	2026-12-25 10:56:58.989493399 +0000
++++ d/tb/pmon_tb.sv	2026-12-25 10:57:03.155474614 +0000
 @@ -32,6 +32,7 @@
    localparam logic [31:0] INT_OVERRUN       = 32'h0000_0004;
    localparam logic [31:0] INT_DROPPED       = 32'h0000_0008;

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/design.json d/design.json
---- c/design.json	2026-12-25 10:08:44.526097869 +0000
-+++ d/design.json	2026-12-25 10:08:44.549789794 +0000
+--- c/design.json	2026-12-25 10:57:07.063961033 +0000
++++ d/design.json	2026-12-25 10:57:07.091109981 +0000
 @@ -73,9 +73,9 @@
        "+test=overrun",
        "+test=saturation",
@@ -15,8 +15,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/design.json d/desig
    },
    "spec": "doc/plan.rst",
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/rtl/pmon_regs.sv d/rtl/pmon_regs.sv
---- c/rtl/pmon_regs.sv	2026-12-25 10:08:44.529512180 +0000
-+++ d/rtl/pmon_regs.sv	2026-12-25 10:08:44.550201226 +0000
+--- c/rtl/pmon_regs.sv	2026-12-25 10:57:07.067265479 +0000
++++ d/rtl/pmon_regs.sv	2026-12-25 10:57:07.091479994 +0000
 @@ -141,6 +141,9 @@
    logic [3:0] int_enable;
    logic [3:0] int_status_next;
@@ -86,8 +86,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/rtl/pmon_regs.sv d/
        12'h018: read_value = snap_record[31:0];
        12'h01c: read_value = snap_record[63:32];
 diff -ruN -x __pycache__ -x '*.pyc' -x '*.orig' -x '*.rej' c/tb/pmon_tb.sv d/tb/pmon_tb.sv
---- c/tb/pmon_tb.sv	2026-12-25 10:08:44.530111448 +0000
-+++ d/tb/pmon_tb.sv	2026-12-25 10:08:44.550955875 +0000
+--- c/tb/pmon_tb.sv	2026-12-25 10:57:07.068164581 +0000
++++ d/tb/pmon_tb.sv	2026-12-25 10:57:07.092127676 +0000
 @@ -32,6 +32,7 @@
    localparam logic [31:0] INT_OVERRUN       = 32'h0000_0004;
    localparam logic [31:0] INT_DROPPED       = 32'h0000_0008;

@@ -76,6 +76,38 @@ def case_small_dgd_pdl15():
     return small_dgd(1016, 0.005, 15.0)
 
 
+def case_pdl_sweep():
+    # Raise the PDL from 0 to 60 dB across the band, so that the pairs' M take
+    # block shifts of 3 to 10 and their small terms lie far below the trace
+    source = Source(1017)
+    outer, inner, axis = (channels.random_unitary(source) for _ in range(3))
+    matrices = []
+    for k in range(BINS):
+        element = channels.loss(60.0 * k / (BINS - 1), axis)
+        turned = channels.matmul(outer, channels.matmul(channels.retarder(0.02 * k), inner))
+        matrices.append(channels.matmul(element, turned))
+    largest = max(max(abs(value.real), abs(value.imag)) for h in matrices for value in h)
+    return whole([channels.quantize(matrices, 1800 / largest)], 0)
+
+
+def case_near_singular():
+    # Alternate two bins whose M = B adj(A) has terms of at most 16, so that
+    # the block shift is 28 or 29. A holds consecutive Fibonacci numbers
+    # (determinant -1), and the rows of B are Gaussian-integer sums of A's
+    # rows. Four frames sent four times give sums of four times these values,
+    # which normalize to them times four exactly.
+    a = [6765, 0, 4181, 0, 4181, 0, 2584, 0]
+    b = [4181, 6765, 2584, 4181, 6765, 0, 4181, 0]
+    frames = []
+    for f in range(4):
+        frame = []
+        for k in range(BINS):
+            sums = a if k % 2 == 0 else b
+            frame.append([value // 4 + (1 if f < value % 4 else 0) for value in sums])
+        frames.append(frame)
+    return whole(frames, 4)
+
+
 def case_bins01():
     source = Source(1004)
     matrices = random_channel(source, [0.30] + [0.04] * (BINS - 2), 4.0)
@@ -141,6 +173,8 @@ CASES = {
     "dgd_small": case_dgd_small,
     "small_dgd_pdl3": case_small_dgd_pdl3,
     "small_dgd_pdl15": case_small_dgd_pdl15,
+    "pdl_sweep": case_pdl_sweep,
+    "near_singular": case_near_singular,
     "bins01": case_bins01,
     "common_phase": case_common_phase,
     "dark": case_dark,

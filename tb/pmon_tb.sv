@@ -821,10 +821,10 @@ module pmon_tb;
 
   // Run every case in sequence
   task automatic run_cases();
-    string names [0:9];
+    string names [0:11];
 
-    names = '{"basic", "window4", "dgd_small", "small_dgd_pdl3", "small_dgd_pdl15", "bins01", "common_phase", "dark",
-              "zero_bin", "abort_first"};
+    names = '{"basic", "window4", "dgd_small", "small_dgd_pdl3", "small_dgd_pdl15", "pdl_sweep", "near_singular",
+              "bins01", "common_phase", "dark", "zero_bin", "abort_first"};
     power_up();
     foreach (names[i]) begin
       load_case(names[i]);
