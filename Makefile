@@ -139,7 +139,7 @@ clean-layout:
 UNIT_DIR := build/units
 SOLVER_COUNTS := 6 7 8 10 12
 
-.PHONY: check model-test generated-check unit-test bench-signoff early-check
+.PHONY: check model-test generated-check unit-test bench-signoff early-check early-check-levels
 
 model-test:
 	@echo "test: reference model"
@@ -182,9 +182,37 @@ early-check: $(LAYOUT_DIR)/7_place.odb
 	@echo "test: sign-off early checks on $(LAYOUT_DIR)/7_place.def"
 	@signoff run signoff/pmon.toml --early $(LAYOUT_DIR)/7_place.def -j 6
 
+# The same checks on every other level, each with its own configuration:
+# pmon_fast on its placed DEF, and the ECO levels, which CI does not lay out,
+# on their synthesized netlists. The runs go side by side.
+EARLY_ECO_LEVELS := pmon_eco1 pmon_eco2 pmon_eco3
+EARLY_LOG_DIR := build/signoff/early
+
+early-check-levels: SHELL := /bin/bash
+early-check-levels: pmon_fast-place
+	@mkdir -p $(EARLY_LOG_DIR) && rm -f $(EARLY_LOG_DIR)/*.status; \
+	    echo "test: sign-off early checks of pmon_fast on build/fast/pnr/7_place.def, log in $(EARLY_LOG_DIR)/pmon_fast.log"; \
+	    { signoff run signoff/pmon_fast.toml --early build/fast/pnr/7_place.def -j 4 > $(EARLY_LOG_DIR)/pmon_fast.log 2>&1; \
+	      echo $$? > $(EARLY_LOG_DIR)/pmon_fast.status; } & \
+	    failed=0; \
+	    $(MAKE) --no-print-directory eco-synth-pmon_eco1 && $(MAKE) --no-print-directory -j 2 eco-synth-pmon_eco2 eco-synth-pmon_eco3 \
+	        || { echo "test: synthesis of the ECO levels failed"; failed=1; }; \
+	    for level in $(EARLY_ECO_LEVELS); do \
+	        [ $$failed -eq 0 ] || break; \
+	        echo "test: sign-off early checks of $$level on $(ECO_DIR)/$$level/synth/pmon.v, log in $(EARLY_LOG_DIR)/$$level.log"; \
+	        { signoff run signoff/$$level.toml --early $(ECO_DIR)/$$level/synth/pmon.v -j 3 > $(EARLY_LOG_DIR)/$$level.log 2>&1; \
+	          echo $$? > $(EARLY_LOG_DIR)/$$level.status; } & \
+	    done; \
+	    wait; \
+	    for level in pmon_fast $(EARLY_ECO_LEVELS); do \
+	        [ -f $(EARLY_LOG_DIR)/$$level.log ] && grep -E '^(SIGNOFF|PASS|FAIL|OPEN|N/A) ' $(EARLY_LOG_DIR)/$$level.log | sed "s/^/  $$level: /"; \
+	        [ "$$(cat $(EARLY_LOG_DIR)/$$level.status 2> /dev/null)" = 0 ] || { echo "test: the early checks of $$level failed or did not run"; failed=1; }; \
+	    done; \
+	    [ $$failed -eq 0 ]
+
 # Everything that CI runs
 check: tools-present model-test generated-check unit-test bench-signoff place equivalence-placed early-check check-floorplan check-floorplan-fails check-grid-fails check-gate-fails check-tree-fails \
-        pmon_fast-place check-fast-pins check-fast-pins-fails
+        pmon_fast-place check-fast-pins check-fast-pins-fails early-check-levels
 	@echo "check: all passed"
 
 # Clock tree, routing and the final layout
