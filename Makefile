@@ -13,11 +13,13 @@ SDC := constraints/pmon.sdc
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 
 # Layout stages, each with the files whose content decides a rerun
-STAGES := 1_floorplan 2_taps 3_grid 4_scan 5_global_place 6_stitch 7_place
+STAGES := 1_floorplan 1_pins 2_taps 3_grid 4_scan 5_global_place 6_stitch 7_place
 1_floorplan_script := floorplan
 1_floorplan_inputs := flow/constraints.tcl $(SYNTH_NETLIST) $(SYNTH_FIGURES) $(SDC)
+1_pins_script := pins
+1_pins_inputs := flow/pins.txt $(LAYOUT_DIR)/1_floorplan.odb
 2_taps_script := taps
-2_taps_inputs := $(LAYOUT_DIR)/1_floorplan.odb
+2_taps_inputs := $(LAYOUT_DIR)/1_pins.odb
 3_grid_script := pdn
 3_grid_inputs := flow/check_supply.tcl flow/check_grid.tcl $(LAYOUT_DIR)/2_taps.odb
 4_scan_script := scan_swap
@@ -29,7 +31,7 @@ STAGES := 1_floorplan 2_taps 3_grid 4_scan 5_global_place 6_stitch 7_place
 7_place_script := place
 7_place_inputs := flow/constraints.tcl flow/check_timing.tcl flow/check_supply.tcl $(SDC) $(LAYOUT_DIR)/6_stitch.odb
 
-.PHONY: floorplan global_place place check-floorplan check-floorplan-fails check-grid-fails check-gate-fails check-tree-fails picture clean-layout FORCE
+.PHONY: floorplan global_place place check-pins check-floorplan check-floorplan-fails check-grid-fails check-gate-fails check-tree-fails picture clean-layout FORCE
 
 floorplan: $(LAYOUT_DIR)/4_scan.odb
 global_place: $(LAYOUT_DIR)/6_stitch.odb
@@ -52,7 +54,11 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).hash
 	    || { rm -f $(LAYOUT_DIR)/$(1).odb; tail -30 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) FAILED"; exit 1; }; \
 	echo "layout: $(1) done in $$$$(( $$$$(date +%s) - start )) s"
 endef
-$(foreach index,1 2 3 4 5 6 7,$(eval $(call stage_rule,$(word $(index),$(STAGES)),$(word $(index),_ $(STAGES)))))
+$(foreach index,1 2 3 4 5 6 7 8,$(eval $(call stage_rule,$(word $(index),$(STAGES)),$(word $(index),_ $(STAGES)))))
+
+# Hold the placed base's signal pins to the released slot's record
+check-pins: $(LAYOUT_DIR)/7_place.odb
+	@python3 scripts/pin_record.py --check --def $(LAYOUT_DIR)/7_place.def --record flow/pins.txt
 
 # Check the placed design against the floorplan and scan targets, or
 # another layout of the same floorplan
@@ -211,7 +217,7 @@ early-check-levels: pmon_fast-place
 	    [ $$failed -eq 0 ]
 
 # Everything that CI runs
-check: tools-present model-test generated-check unit-test bench-signoff place equivalence-placed early-check check-floorplan check-floorplan-fails check-grid-fails check-gate-fails check-tree-fails \
+check: tools-present model-test generated-check unit-test bench-signoff place equivalence-placed early-check check-pins check-floorplan check-floorplan-fails check-grid-fails check-gate-fails check-tree-fails \
         pmon_fast-place check-fast-pins check-fast-pins-fails early-check-levels
 	@echo "check: all passed"
 

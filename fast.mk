@@ -23,7 +23,7 @@ pmon_fast_no_eco1_patches := $(FAST_NO_ECO1_PATCHES)
 FAST_LEVELS := pmon_fast pmon_fast_no_eco1
 
 # Flow files that every stage reads, besides its own script
-FAST_FLOW_INPUTS := $(FLOW_COMMON) $(FAST_SETTINGS) flow/fast/pins.txt flow/constraints.tcl flow/check_timing.tcl flow/check_supply.tcl \
+FAST_FLOW_INPUTS := $(FLOW_COMMON) $(FAST_SETTINGS) flow/pins.txt flow/constraints.tcl flow/check_timing.tcl flow/check_supply.tcl \
     flow/check_grid.tcl flow/scenes.tcl flow/macro_clocks.tcl tools/pnr_cts.tcl $(SDC)
 
 # Environment of a speed-grade flow session
@@ -83,7 +83,7 @@ $($(1)_dir)/pnr/$(2).odb: $($(1)_dir)/pnr/$(2).hash
 	echo "layout: $(1) $(2) done in $$$$(( $$$$(date +%s) - start )) s"
 endef
 # The speed grade places its pins from the released slot's record after the floorplan
-1_pins_script := fast/pins
+1_pins_script := pins
 FAST_STAGES := 1_floorplan 1_pins 2_taps 3_grid 4_scan 5_global_place 6_stitch 7_place 8_cts 9_global_route 10_route 11_eco 12_final
 $(foreach level,$(FAST_LEVELS),$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12 13,\
     $(eval $(call fast_stage_rule,$(level),$(word $(index),$(FAST_STAGES)),$(filter-out _,$(word $(index),_ $(FAST_STAGES)))))))
@@ -139,7 +139,7 @@ doc/layout_fast.png: build/fast/pnr/12_final.odb flow/picture.tcl
 FAST_PINS_DEF ?= build/fast/pnr/7_place.def
 .PHONY: check-fast-pins check-fast-pins-fails
 check-fast-pins: build/fast/pnr/7_place.odb
-	@python3 scripts/pin_record.py --check --def $(FAST_PINS_DEF) --record flow/fast/pins.txt
+	@python3 scripts/pin_record.py --check --def $(FAST_PINS_DEF) --record flow/pins.txt
 
 # The check must fail on a copy of the placed layout with irq moved by one track
 check-fast-pins-fails: build/fast/pnr/7_place.odb
@@ -147,7 +147,7 @@ check-fast-pins-fails: build/fast/pnr/7_place.odb
 	@mkdir -p build/fast/pins_damaged
 	@awk '/^    - irq / { inside = 1 } inside && /PLACED \(/ { sub(/PLACED \( [0-9]+/, "PLACED ( " ($$4 + 144)); inside = 0 } { print }' \
 	    $(FAST_PINS_DEF) > build/fast/pins_damaged/placed.def
-	@status=0; python3 scripts/pin_record.py --check --def build/fast/pins_damaged/placed.def --record flow/fast/pins.txt \
+	@status=0; python3 scripts/pin_record.py --check --def build/fast/pins_damaged/placed.def --record flow/pins.txt \
 	    > build/fast/pins_damaged/check.log 2>&1 || status=$$?; cat build/fast/pins_damaged/check.log; \
 	    if [ $$status -eq 0 ]; then echo "pins: the moved pin passed"; exit 1; fi; \
 	    grep -q '^pins: irq is ' build/fast/pins_damaged/check.log && grep -q '^pins: FAIL, 1 of ' build/fast/pins_damaged/check.log \

@@ -552,7 +552,12 @@ Pins are placed by script from the data flow:
      - south, east end
 
 Horizontal pins are on M4 and vertical pins on M5. There are 292 signal
-pins, of which 108 are on the west edge.
+pins, of which 108 are on the west edge. The floorplan's own placement
+follows the netlist's connections, so a new synthesis would move pins along
+their edges. Every level therefore takes each signal pin's layer and
+rectangle from the record of the released slot (release 1.4's
+``pmon_eco2``, ``flow/pins.txt``) in a stage right after the floorplan, and
+keeps the slot's pins through any RTL change.
 
 Power grid
 ----------

@@ -34,6 +34,8 @@ array set scan_twin {
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# Signal pins of the released slot, as release 1.4's pmon_eco2 has them (flow/pins.tcl)
+set pin_record flow/pins.txt
 
 # Power grid
 # M5 straps reach the M8 straps by via stacks at each crossing of the same net, with M6 and M7 only as

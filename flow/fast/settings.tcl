@@ -5,6 +5,3 @@
 
 # Core period in ps, as the constraints read it from PMON_CORE_PERIOD
 set core_period_ps 833
-
-# Signal pins of the released slot, as pmon_eco2 has them (flow/fast/pins.tcl)
-set pin_record flow/fast/pins.txt

@@ -1,13 +1,13 @@
-# Speed grade: signal pins of the released slot
+# Signal pins of the released slot
 #
 # The floorplan places the pins by the netlist's connections, so a fresh
-# synthesis moves them. The speed grade must drop into pmon_eco2's slot, so
-# each signal pin gets the layer and rectangle recorded from that layout
-# (flow/fast/pins.txt, written by scripts/pin_record.py). Stops on a pin
-# that the record lacks, a recorded pin that the design lacks, or an unknown
-# layer.
+# synthesis moves them. Every level must drop into the released slot, so
+# each signal pin gets the layer and rectangle recorded from release 1.4's
+# pmon_eco2 (flow/pins.txt, written by scripts/pin_record.py). Stops on a
+# pin that the record lacks, a recorded pin that the design lacks, or an
+# unknown layer.
 
-set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 read_db $::env(IN).odb
