@@ -46,8 +46,5 @@ except = [
   "_105461_",
   "_105462_",
   "_105463_",
-  "hold7865",
-  "hold7898",
-  "hold7899",
 ]
-reason = "the 44 removed cells are the dead gates and buffers of the replaced fan-in cones, swept after the new cones took over their registers' data pins; the 0 added flops are the ECO's new registers, placed on existing clock leaves, which the clock tree item counts as added sinks"
+reason = "the 41 removed cells are the dead gates and buffers of the replaced fan-in cones, swept after the new cones took over their registers' data pins; the 0 added flops are the ECO's new registers, placed on existing clock leaves, which the clock tree item counts as added sinks"

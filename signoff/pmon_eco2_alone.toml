@@ -11,7 +11,8 @@ synth = "build/eco/pmon_eco2_alone/reference.v"
 def = "build/eco/pmon_eco2_alone/final.def"
 gds = "build/eco/pmon_eco2_alone/final.gds"
 
-# At most 1% of the base's 71,402 logic instances change, fill and taps not counted
+# At most 1% of the base's logic instances change, fill and taps not counted: 714, 1% of
+# release 1.4's 71,469, which is tighter than 1% of release 1.6's 73,203
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
