@@ -10,10 +10,7 @@ except = [
   "_108416_",
   "_109091_",
   "_109092_",
-  "hold6757",
-  "hold7415",
-  "hold7837",
   "u_regs.events[5]$_SDFF_PP0_",
   "u_regs.status_saturation$_SDFFE_PP0P_",
 ]
-reason = "the 8 removed cells are the dead gates and buffers of the replaced fan-in cones, swept after the new cones took over their registers' data pins; the 2 added flops are the ECO's new registers, placed on existing clock leaves, which the clock tree item counts as added sinks"
+reason = "the 5 removed cells are the dead gates and buffers of the replaced fan-in cones, swept after the new cones took over their registers' data pins; the 2 added flops are the ECO's new registers, placed on existing clock leaves, which the clock tree item counts as added sinks"
