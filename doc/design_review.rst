@@ -33,10 +33,12 @@ written for each finding. Whether it passes is stated in the runs table.
        so T²/4 - det M gives -6.1e-5 instead of -2.5e-5, and the pair reads
        0.0156 rad (56% high).
      - serious
-     - s² is formed from the renormalized M as ((M11 - M22)/2)² + M12·M21,
-       and DGD comes from one vectoring of l1·conj(l2). A slot now needs 56
+     - s² is formed as ((M11 - M22)/2)² + M12·M21 from the half difference
+       and the off-diagonal terms, renormalized as a group of their own, and
+       DGD comes from one vectoring of l1·conj(l2). A slot now needs 56
        products.
-     - case ``dgd_small`` in run ``cases``, and the model's small-DGD test
+     - cases ``dgd_small``, ``small_dgd_pdl3`` and ``small_dgd_pdl15`` in
+       run ``cases``, and the model's small-DGD tests (with PDL too)
    * - DR-2
      - With one accumulator per multiplier and each sum of four kept in one
        multiplier, 12 multipliers in a 6-cycle slot finish only 12 of the 14

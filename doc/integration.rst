@@ -7,8 +7,8 @@ east to the aggregator and is programmed over APB3 from the north. This note
 gives what you need to place, clock, connect and time it. The ports and
 registers themselves are specified in *Manitou-PMON interface*.
 
-Unless another run is named, the figures below come from ``make views`` on
-the routed layout of run R08 (commit e0739db, see the runs table).
+Unless another run is named, the figures below come from ``make views`` and
+the sign-off run of release 1.6 on a clean checkout (R24).
 
 Outline and layers
 ------------------
@@ -96,13 +96,13 @@ corner per session, with the block's derates averaged out:
      - TT
      - FF
    * - ``clk_core`` mean arrival at the registers
-     - 227.3 ps
-     - 174.3 ps
-     - 146.9 ps
+     - 242.5 ps
+     - 186.0 ps
+     - 156.6 ps
    * - ``pclk`` mean arrival at the registers
-     - 38.6 ps
-     - 30.6 ps
-     - 26.5 ps
+     - 36.7 ps
+     - 28.9 ps
+     - 24.8 ps
 
 These and the figures below are those of the released levels;
 ``pmon_fast``'s are in the section "The 1.2 GHz speed grade".
@@ -119,22 +119,22 @@ pin. At a 20 ps rising slew they read:
      - TT (min, max)
      - FF (min, max)
    * - ``clk_core``
-     - 179.9, 252.7 ps
-     - 143.1, 194.7 ps
-     - 123.3, 166.4 ps
+     - 195.0, 271.0 ps
+     - 152.0, 212.4 ps
+     - 128.3, 182.4 ps
    * - ``pclk``
-     - 41.4, 44.8 ps
-     - 33.1, 35.8 ps
-     - 28.5, 30.8 ps
+     - 39.4, 43.0 ps
+     - 31.4, 34.2 ps
+     - 26.9, 29.2 ps
 
 The spread of ``clk_core`` includes the 16 SRAM clock pins. Since release
 1.3 each SRAM clock pin sits behind its own clock gate and a clock buffer,
 and the tree clocks the macros 36 to 54 ps ahead of the mean to help hold at
 their inputs. The project's own clock tree check (``make
 check-clock-tree``), which drives ``clk_core`` from a BUFx4 and times the
-tree at SS without derates, reads an insertion delay of 269.2 ps, a mean of
-255.2 ps and a skew of 68.0 ps over all 10,480 sinks, the gated macro pins
-included (release 1.3). You should balance the chip's trees to the Liberty view
+tree at SS without derates, reads an insertion delay of 291.7 ps, a mean of 271.8 ps and a
+skew of 76.3 ps over all 10,526 sinks, the gated macro pins
+included (release 1.6). You should balance the chip's trees to the Liberty view
 at the slew that your tree delivers, because that is what the view is timed
 against.
 
@@ -255,54 +255,54 @@ gated flops shift.
      - ``pmon_eco3``
      - ``pmon_fast``
      - ``scan_in`` and ``scan_out`` pins
-   * - 0
+   * - 0, 1
      - ``clk_core``
-     - 698
-     - 698
-     - 698
-     - 698
+     - 701 each
+     - 701 each
+     - 701 each
+     - 701 each
      - south-west
-   * - 1 to 3
+   * - 2 to 4
      - ``clk_core``
-     - 697 each
-     - 697 each
-     - 697 each
-     - 698 each
+     - 700 each
+     - 700 each
+     - 700 each
+     - 701 each
      - south-west
-   * - 4 to 7
+   * - 5 to 7
      - ``clk_core``
-     - 697 each
-     - 697 each
-     - 697 each
-     - 697 each
+     - 700 each
+     - 700 each
+     - 700 each
+     - 700 each
      - south-west
    * - 8 to 11
      - ``clk_core``
-     - 697 each
-     - 697 each
-     - 697 each
-     - 697 each
+     - 700 each
+     - 700 each
+     - 700 each
+     - 700 each
      - south-east
-   * - 12
+   * - 12, 13
      - ``clk_core``
-     - 697
-     - 697
-     - 698
-     - 697
+     - 700 each
+     - 701 each
+     - 701 each
+     - 700 each
      - south-east
-   * - 13, 14
+   * - 14
      - ``clk_core``
-     - 697 each
-     - 698 each
-     - 698 each
-     - 697 each
+     - 700
+     - 700
+     - 701
+     - 700
      - south-east
    * - 15
      - ``pclk``
-     - 71
-     - 71
-     - 71
-     - 71
+     - 72
+     - 72
+     - 72
+     - 72
      - south-east
 
 The counts are those of each revision's chain list (``8_cts.chains`` of the
@@ -310,9 +310,9 @@ base and of ``pmon_fast``, ``final.chains`` of each ECO level), which the
 scan shift simulation follows. ``pmon_fast`` is a new netlist, so its
 chains hold other flops in another order than any released level's.
 
-Chains 12 to 14 pass the register file, and chains 13 and 14 the fit. The
-scan flop has only an inverted output, so every flop inverts the pattern.
-In ``pmon_eco3`` one position of chain 12 is a spare plain flop behind a
+Chains 12 to 14 pass the register file and the fit. The scan flop has only
+an inverted output, so every flop inverts the pattern. In ``pmon_eco3``
+position 321 of chain 14 is a spare plain flop behind a
 scan mux built from spare gates. It also holds its data inverted at ``QN``,
 so the chain list's parity rule is unchanged.
 The tester must take each chain's order and parity from the chain list of
@@ -321,8 +321,8 @@ the revision that it tests, and never from the other revision.
 Power
 -----
 
-The block draws 37.6 mW on the workload run at 909 ps and TT (release 1.3,
-every level), against 84.4 mW in release 1.2. Since release 1.3 each SRAM's
+The block draws 38.0 mW on the workload run at 909 ps and TT (release 1.6,
+38.01 to 38.02 mW on every level at 909 ps), against 84.4 mW in release 1.2. Since release 1.3 each SRAM's
 clock is gated inside the block, so a macro's clock pin switches only in
 the cycles where it is enabled (about 2% of them on the workload). The
 figure rests on the SRAMs' abstract Liberty, which charges a fixed energy
@@ -331,11 +331,11 @@ real macro's draw while disabled is not known. Nothing changed at the ports.
 
 ``VDD`` and ``VSS`` are the M9 straps in the table above. Static IR drop
 inside the block is held to 3% of each rail at TT, from the M9 pins to the
-cells, with each SRAM counted at 1.2 mW. In release 1.3 the clean-checkout
-``make signoff`` run of R21 read 0.74% (5.2 mV) on VDD and 0.88% (6.2 mV) on
-VSS on the workload's activity, both at clock buffers in the core, and the
-same on ``pmon_eco2``'s release run; release 1.2 read 1.47% and 1.27% at a
-results SRAM's supply pins (R18). That figure is an estimate, because the
+cells, with each SRAM counted at 1.2 mW. In release 1.6 the clean-checkout
+``make signoff`` run of R24 read 0.66% (4.65 mV) on VDD and 0.99% (6.94 mV)
+on VSS on the workload's activity, both at clock buffers in the core, on
+the base and within 0.01 points on each ECO level; release 1.2 read 1.47% and 1.27% at a results
+SRAM's supply pins (R18). That figure is an estimate, because the
 SRAM views are typical only. The drop of
 the chip grid up to the M9 pins adds to the block's share, so the chip's
 budget must leave room for both.
@@ -437,9 +437,9 @@ you must never mix the views of the two revisions.
 The views of ``pmon_eco2`` pass the same pin check as the base's. The
 ``PIN`` sections of the two LEF files were compared with ``diff`` and are
 equal, so only the obstructions differ (R12, and again on the views of
-R15, R18 and R21). The mean clock arrival at the registers, which the port
-delays refer to, is the same to 0.1 ps (views of the clean-checkout ``make
-signoff`` of R21, release 1.3):
+R15, R18, R21 and R24). The mean clock arrival at the registers, which the
+port delays refer to, is the same to 0.1 ps (views of the clean-checkout
+``make signoff`` of R24, release 1.6):
 
 .. list-table::
    :header-rows: 1
@@ -448,17 +448,17 @@ signoff`` of R21, release 1.3):
      - ``pmon``
      - ``pmon_eco2``
    * - ``clk_core``, SS / TT / FF
-     - 227.3 / 174.3 / 146.9 ps
-     - 227.3 / 174.3 / 146.9 ps
+     - 242.5 / 186.0 / 156.6 ps
+     - 242.6 / 186.1 / 156.6 ps
    * - ``pclk``, SS / TT / FF
-     - 38.6 / 30.6 / 26.5 ps
-     - 38.6 / 30.6 / 26.5 ps
+     - 36.7 / 28.9 / 24.8 ps
+     - 36.7 / 28.9 / 24.8 ps
 
 The five worst setup paths at SS and hold paths at FF in ``func``, for
-``pmon`` and ``pmon_eco2``, each with its start and end point, slack and
-launch and capture clock latency, are in run record R21 (section "Worst
-paths"), taken from the clean-checkout ``make signoff`` run by
-``scripts/worst_paths.py``.
+``pmon`` and ``pmon_eco2`` of release 1.3's layouts, each with its start and
+end point, slack and launch and capture clock latency, are in run record
+R21 (section "Worst paths"), taken by ``scripts/worst_paths.py``; they were
+not taken again for release 1.6.
 
 The metal-only revision
 -----------------------
@@ -524,20 +524,20 @@ changes for the chip:
      - 909 ps
      - 833 ps
    * - ``clk_core`` mean arrival at the registers (views), SS, TT, FF
-     - 227.3, 174.3, 146.9 ps
-     - 234.4, 180.6, 152.5 ps
+     - 242.6, 186.1, 156.6 ps
+     - 234.0, 180.6, 152.7 ps
    * - ``clk_core`` tree in the Liberty views at a 20 ps slew, min and max
-     - SS 179.9, 252.7; TT 143.1, 194.7; FF 123.3, 166.4 ps
-     - SS 191.5, 261.7; TT 149.0, 204.3; FF 125.8, 174.2 ps
+     - SS 195.0, 271.1; TT 152.0, 212.4; FF 128.3, 182.5 ps
+     - SS 189.9, 255.3; TT 147.9, 199.5; FF 124.8, 170.5 ps
    * - ``pclk`` mean arrival, SS, TT, FF
-     - 38.6, 30.6, 26.5 ps
-     - 36.8, 29.0, 24.8 ps
+     - 36.7, 28.9, 24.8 ps
+     - 36.7, 28.9, 24.7 ps
    * - power on the workload at TT
-     - 37.6 mW at 909 ps
-     - 39.4 mW at 833 ps (R23), within the 44 mW goal; an estimate, as
+     - 38.0 mW at 909 ps
+     - 39.4 (release 1.5's layout; release 1.6's run did not finish) mW at 833 ps (R24), within the 44 mW goal; an estimate, as
        every power figure of the block
    * - scan
-     - 16 chains as listed under Scan, ``spare_regs_DFF_0`` in chain 12
+     - 16 chains as listed under Scan, ``spare_regs_DFF_0`` in chain 14
      - 16 chains of a new netlist (lengths under Scan); the spare flops are
        spares again, in no chain
    * - netlist, GDS, SPEF, timing models

@@ -1062,10 +1062,11 @@ levels never read: ``fast.mk``, ``flow/fast/settings.tcl`` (read after the
 released settings through ``FLOW_SETTINGS``) and
 ``signoff/pmon_fast.toml``, whose modes set ``PMON_CORE_PERIOD``. The
 shared constraints take the period from that variable with 909 ps as the
-default, and the crossing and reset bounds follow it. The released levels
-rebuild bit for bit: ``release/1.4.digests`` holds the SHA-256 of each
-released level's final DEF and netlist from release 1.4's build, and
-``make signoff`` stops on a difference.
+default, and the crossing and reset bounds follow it. The signal pins of
+every level come from the record of the released slot (``flow/pins.txt``).
+The released levels rebuild bit for bit: ``release/1.6.digests`` holds the
+SHA-256 of each released level's final DEF and netlist from release 1.6's
+build, and ``make signoff`` stops on a difference.
 
 ECO 1 still waits for the line-system customer's approval. The patch list is
 one setting (``FAST_PATCHES``), and ``pmon_fast_no_eco1`` builds the same

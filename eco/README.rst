@@ -150,7 +150,8 @@ fingerprint in ``eco/pmon_eco2.fingerprint``, written by
 every instance's name, master, place and orientation, fillers and taps
 included, and the list's counts. The same script checks the rebuilt start
 against it before the ECO runs, and the ECO stops on any difference. Write
-the file again only from the taped-out layout, never from a rebuild.
+the file again only when ``pmon_eco2`` itself is laid out anew, as for
+release 1.6's RTL repair, and then from that layout's final DEF.
 
 The level's sign-off configuration is ``signoff/pmon_eco3.toml``, with the
 same locked limits as the other levels. Its design file names the patched

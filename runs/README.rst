@@ -355,3 +355,32 @@ Each run has a short record beside this file.
      - 1
      - 0
      - 10,327
+   * - R24 repaired RTL (small-DGD accuracy, ``CORE_RESET.SEEN``): first
+       new run of the base, pins placed by the floorplan
+     - 5e8180e
+     - routing (router)
+     - +15.7
+     - 0
+     - +9.3 (router)
+     - 3
+     - 0
+     -
+   * - R24 with the released slot's pins; ``make signoff`` from a clean
+       checkout, base
+     - ff836cb
+     - sign-off
+     - +24.8
+     - 0
+     - +11.1 (FF)
+     - 4
+     - 0
+     - 10,450
+   * - R24 ``make signoff`` from the same clean checkout, ``pmon_fast``
+     - ff836cb
+     - sign-off
+     - +21.3 (router)
+     - 0
+     - +9.2 (router)
+     - 1
+     - 0
+     - 
