@@ -19,10 +19,6 @@ RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wil
 SYNTH_THREADS ?= 4
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET_S ?= 3600
-# The reference proofs get the checker's own default of two hours: pmon_eco3's
-# gave no answer within one hour beside the sign-off runs, with its undecided
-# points all in the backend's logarithm (u_backend.u_log_mu1.logarithm)
-EQCHECK_REFERENCE_BUDGET_S ?= 7200
 
 # Synthesis results
 SYNTH_DIR := build/pmon/synth
@@ -170,7 +166,7 @@ equivalence-eco-damaged-fails:
 # undecided must then be in the proved netlist (tools/eqcheck/listed.py).
 .PHONY: $(foreach level,$(ECO_EQUIVALENCE_LEVELS),equivalence-reference-$(level))
 $(foreach level,$(ECO_EQUIVALENCE_LEVELS),equivalence-reference-$(level)): equivalence-reference-%: build/eco/%/reference.v
-	@EQCHECK_THREADS=$(ECO_EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_REFERENCE_BUDGET_S) \
+	@EQCHECK_THREADS=$(ECO_EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
 	    tools/eqcheck/run.sh build/eco/$*/eqcheck-reference build/eco/$*/reference.v build/eco/$*/synth/libraries.txt \
 	    build/eco/$*/synth/stages $(MULTIPLIER_COUNT) $(call rtl_files_in,build/eco/$*/src/rtl)
 	@python3 tools/eqcheck/listed.py build/eco/$*/eqcheck-reference build/eco/$*/listed.txt

@@ -51,6 +51,10 @@ if [[ -n $hints ]]; then
     cp -r "$hints" in/hints
     hint_line="hints: ['in/hints']"
     echo "eqcheck: hints from $hints"
+    # The ladder's register rows must name the netlist's instances
+    if [[ -f in/hints/ladder.txt ]]; then
+        python3 "$here/hint_names.py" in/hints/ladder.txt in/net.v
+    fi
 fi
 
 # Let an x of the reference take any value where the RTL leaves one open
