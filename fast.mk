@@ -91,6 +91,8 @@ $(foreach level,$(FAST_LEVELS),$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12 13,\
 # Merge the cell layouts into the routed layout
 build/fast/pnr/12_final.gds: build/fast/pnr/12_final.odb flow/stream.py
 	$(call stream_gds,build/fast/pnr/12_final.def,$@,build/fast/pnr/12_final_gds.log)
+build/fast_no_eco1/pnr/12_final.gds: build/fast_no_eco1/pnr/12_final.odb flow/stream.py
+	$(call stream_gds,build/fast_no_eco1/pnr/12_final.def,$@,build/fast_no_eco1/pnr/12_final_gds.log)
 
 # Setup by class and clock arrivals by unit of one stage, at SS and FF, each
 # corner in a session of its own: make fast-classes [FAST_CLASS_LEVEL=...]
