@@ -8,7 +8,8 @@ gives what you need to place, clock, connect and time it. The ports and
 registers themselves are specified in *Manitou-PMON interface*.
 
 Unless another run is named, the figures below come from ``make views`` and
-the sign-off run of release 1.6 on a clean checkout (R24).
+the sign-off runs of release 1.6 on a clean checkout (R24, and R25 for
+``pmon_fast``).
 
 Outline and layers
 ------------------
@@ -534,7 +535,7 @@ changes for the chip:
      - 36.7, 28.9, 24.7 ps
    * - power on the workload at TT
      - 38.0 mW at 909 ps
-     - 39.4 (release 1.5's layout; release 1.6's run did not finish) mW at 833 ps (R24), within the 44 mW goal; an estimate, as
+     - 39.5 mW at 833 ps (R25), within the 44 mW goal; an estimate, as
        every power figure of the block
    * - scan
      - 16 chains as listed under Scan, ``spare_regs_DFF_0`` in chain 14
@@ -550,9 +551,9 @@ written for it runs unchanged. The chip's trees for the equalizer and the
 aggregator must reach their port registers with the new mean arrival, and
 the tester needs the speed grade's own chain list. ``pmon_fast`` carries
 ECO 1, which still waits for the line-system customer's approval; a build
-without it (``pmon_fast_no_eco1``) is carried through placement on the
-same settings, and its figures are in the run record of the speed grade
-(R23).
+without it (``pmon_fast_no_eco1``) is built on the same settings and
+was laid out through routing with the repaired RTL, but not signed off
+(R25).
 
 What you must provide
 ---------------------

@@ -384,3 +384,12 @@ Each run has a short record beside this file.
      - 1
      - 0
      - 
+   * - R25 ``make signoff`` from a clean checkout, ``pmon_fast``
+     - 035f82f
+     - sign-off
+     - +27.4
+     - 0
+     - +10.0 (FF)
+     - 1
+     - 0
+     - 10,316

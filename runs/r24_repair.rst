@@ -266,11 +266,7 @@ netlist, and on ``pmon_fast`` the LEF ``PIN`` sections against
 ``pmon_eco2`` and of ``pmon_eco2``'s final netlist passed (no register
 listed, 1,232 compare points). The own proof of ``pmon_eco3``'s reference
 gave no answer within its 3,600 s budget, run beside the sign-off runs and
-CI on a loaded machine::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted 22 compare points are not decided: _4832_[11]@1, ...
-    eqcheck: FAIL, no answer
-
+CI on a loaded machine (22 compare points undecided; R25 gives the cause),
 so ``make signoff`` as a whole fails on that item. The sign-off command's
 own ``equiv`` (final netlist against the reference) and ``rtl`` (final
 netlist against the patched RTL) passed on ``pmon_eco3``. A second run of that proof alone, started beside the last sign-off run, had not finished when release 1.6 landed.

@@ -68,17 +68,17 @@ pmon_eco3,timed_endpoints,44584
 pmon_eco3,wire_length_um,508630
 pmon_fast,bench_latency_cycles,5249
 pmon_fast,bench_pair_cycles,10
-pmon_fast,cell_area_um2,10338.2
+pmon_fast,cell_area_um2,10315.8
 pmon_fast,core_area_um2,42515.3
 pmon_fast,die_area_um2,43784.3
 pmon_fast,excepted_endpoints,1072
 pmon_fast,exceptions,9
-pmon_fast,hold_slack_ns,0.010884
+pmon_fast,hold_slack_ns,0.010011
 pmon_fast,latency_over_sweep_cycles,129
 pmon_fast,max_delays_ns,31.666
 pmon_fast,period_ns,0.833
-pmon_fast,power_mw,39.3887
-pmon_fast,setup_slack_ns,0.023093
-pmon_fast,synth_cells,67194
-pmon_fast,timed_endpoints,44398
-pmon_fast,wire_length_um,511967
+pmon_fast,power_mw,39.5268
+pmon_fast,setup_slack_ns,0.027442
+pmon_fast,synth_cells,65328
+pmon_fast,timed_endpoints,44586
+pmon_fast,wire_length_um,509668
