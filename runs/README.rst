@@ -393,3 +393,13 @@ Each run has a short record beside this file.
      - 1
      - 0
      - 10,316
+   * - R26 ``make signoff`` from a clean checkout, every level and own
+       check in one run (base figures)
+     - c93595e
+     - sign-off
+     - +24.8
+     - 0
+     - +11.1 (FF)
+     - 4
+     - 0
+     - 10,450
